@@ -1,0 +1,171 @@
+Chiffchaff-CSC design review
+============================
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and who
+worked concrete cases through it. Rows R1 to R13 are that review's findings. The architecture that came out of
+it was reviewed again in the same way, which gave rows S1 to S6. The fixes are part of the specification and the
+interface specification. Runs named ``+test=...`` are runs of the top-level testbench.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A miss wrote its tag in Q3 while the request two behind read all four ways in Q1. The tag macro has one
+       port, so the read or the write was lost, and a sequential stream did this at every check line.
+     - serious
+     - Tags are written only at install, in a cycle in which the request port has inserted a bubble. Until then
+       the line is seen only through the miss queue.
+     - ``+test=stream_miss``, ``+test=collide``
+   * - R2
+     - Requests one and two cycles behind a miss compared against the miss queue before the miss had allocated.
+       One line then took two or three entries, ways and fills, and a stale copy stayed valid.
+     - serious
+     - The Q2 compare also sees the misses in Q2 and Q3, and the way is chosen only at install, so a line never
+       holds two ways.
+     - ``+test=collide``
+   * - R3
+     - The eight-word install shared the bank's write port with updates in Q4, so writes were lost. Updates that
+       joined a line after its entries were applied waited for a fill that never came, and 16 stuck entries
+       stopped the block. Fills could also arrive faster than installs with nowhere to hold a line.
+     - serious
+     - Two fill buffers per port, reserved with each fill request, and one install buffer that holds the line's
+       current value from fill to valid. Requests to the line read or fold there, and install words use cycles
+       in which Q4 does not write that bank.
+     - ``+test=collide``, ``+test=random +seed=1``, ``+test=random +seed=2``
+   * - R4
+     - Streaming reads took one miss entry per request and stopped acceptance for eight cycles per install,
+       which gave 420 to 670 requests per kcycle.
+     - serious
+     - Miss entries only for a missing line and for each updated slot, with same-slot updates folded. Lookups to
+       a missing line wait in their check-queue entry. A miss costs one accepted request, and the rate target is
+       stated for hits.
+     - ``+test=stream_miss``, ``+test=workload``
+   * - R5
+     - A missed lookup's check word existed only after its line's entries were applied, 7 or more cycles after
+       its data reached the merge. The 8-cycle latency broke and the 5-beat FIFO overran.
+     - serious
+     - A pending lookup keeps its slot's folded parity, and the merge forms its check word from its own port's
+       fill buffer, which the fill always reaches before the data.
+     - ``+test=latency``, ``+test=stream_miss``
+   * - R6
+     - Holding a fill behind a waiting write-through of its line contradicted the fill's fixed latency. Held, the
+       data overtook the fill. Sent, it returned stale check bytes that a later write-through spread into DRAM.
+     - serious
+     - A way whose line has a write-through in Q4, Q5 or the write-through queue is never a victim, so the line
+       cannot miss while its write-through waits. The holding rule is gone.
+     - ``+test=collide``, ``+test=queues``
+   * - R7
+     - Five lines of one set missed back to back and the fifth evicted a way that was still pending, so a line
+       was installed under another line's tag.
+     - serious
+     - Covered by R2's fix, since a missing line holds no way. An install with no eligible way waits.
+     - ``+test=collide``
+   * - R8
+     - A port reset in mid-traffic left miss entries waiting for fills that never came, a half-joined line,
+       stale fill tags matching reused entries, and no rule for a tag mismatch, so the port stayed misaligned.
+     - serious
+     - The port's reset flushes its FIFO read side, line registers, check queue and fill buffers. Fills in flight
+       are retired by generation, and lines with waiting updates send their fill again. A mismatch leaves with
+       ``dec_chk_ok`` low, pops nothing, and the port's reset clears the fault.
+     - ``+test=port_reset``, ``+test=mismatch``
+   * - R9
+     - A late duplicate fill carried only its entry index, so it could be installed as another line that had
+       since taken the entry.
+     - moderate
+     - Fill tags carry a 3-bit generation, and an entry is held until its own fills are retired.
+     - ``+test=port_reset``
+   * - R10
+     - A configuration write waited for empty queues but not for older requests in Q1 to Q5, so an older
+       update's write-through used the new ``check_base`` and an older miss filled after the invalidation.
+     - moderate
+     - A configuration write stops acceptance behind it and waits until Q1 to Q5 and every queue are empty.
+     - ``+test=config``
+   * - R11
+     - At ``ELASTIC_DEPTH`` 4, a port that lost the decoder arbitration kept its second beat in the FIFO one
+       cycle longer, and the PHY overwrote it.
+     - moderate
+     - A line register per port ahead of a round-robin arbiter, so the FIFO read side never stalls. A beat stays
+       at most ``ELASTIC_DEPTH`` - 1 rclk cycles.
+     - ``tb/read_port_tb.sv`` at ``ELASTIC_DEPTH`` 4 and 7, ``+test=latency``
+   * - R12
+     - A binary-to-Gray pointer over an odd depth (5 or 7) changes two bits at the wrap, so the synchronizer can
+       read a wrong count and pass stale beats.
+     - serious
+     - Pointers run over 2 x ``ELASTIC_DEPTH`` states in a code that changes one bit per step at every depth.
+     - ``tb/read_port_tb.sv`` at ``ELASTIC_DEPTH`` 4 and 7, the top-level runs at 5
+   * - R13
+     - The outline was to be sized from the synthesized area before the scan swap, which adds 0.073 um2 per flop,
+       so the placed design would sit near 58% instead of 53%.
+     - moderate
+     - The outline is derived from the placed design with its scan flops.
+     - the placement run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An install chose as victim a way that an update in Q2 or Q3 had just hit. The update then wrote its new
+       word into a bank slot that now belonged to another line.
+     - serious
+     - The victim choice excludes every way hit by a lookup or update in Q2 or Q3, including the Q2 result of
+       the choosing cycle.
+     - ``+test=collide``
+   * - S2
+     - An update folded into an install-buffer word that had already been copied to the bank. The line became
+       valid with the old word, and the update was lost.
+     - serious
+     - Such an update marks the word for rewriting, and the line becomes valid only when no word is marked and
+       no request bound for the install buffer is in Q1 to Q4.
+     - ``+test=collide``
+   * - S3
+     - A fill was sent on a port whose subchannel does not hold the check line, so it could not be read there,
+       and after a port reset lines were resent on the other port.
+     - serious
+     - The subchannel rule: a lookup's port is addr[10], the check-line address carries addr[10], fills go on
+       the same port, and a fill is resent on the same port after a reset.
+     - ``+test=port_reset``
+   * - S4
+     - Both ports completed a line in the same cycle. The one that lost the arbitration was overwritten by its
+       port's next first beat, so the waiting line went out half replaced.
+     - serious
+     - Each port has a first-beat register and a completed-line register, so a completed line can wait one
+       cycle while the next first beat arrives.
+     - ``+test=latency``, ``+test=workload``
+   * - S5
+     - Reads issued before a port or core reset returned after it and were taken as answers to new lookups or
+       as fills of reused entries.
+     - serious
+     - The scheduler holds a reset until its reads on the affected ports have returned, discards those it has not
+       issued, and issues none during the reset.
+     - ``+test=port_reset``, ``+test=core_reset``
+   * - S6
+     - With two fill buffers per port, streaming misses at 50 cycles of read latency reach only about 410
+       requests per kcycle on one port.
+     - moderate
+     - None yet. The rate target applies to hits, and the streaming-miss figure is measured and listed as open.
+     - ``+test=stream_miss``
+
+Protocol model findings
+-----------------------
+
+**To be completed.** This section will record what the two Murphi models (the messages, and the Q0 to Q5
+pipeline) find once they have run, with each counterexample and the test made from it. No result of either
+model is recorded yet.

@@ -1,0 +1,453 @@
+Chiffchaff-CSC specification
+============================
+
+Chiffchaff-CSC is the check-symbol cache of one DDR5 channel of our server processor. Inline ECC keeps four
+RS(68,64) check bytes for every 64-byte data line in a write-through region of DRAM, 16 data lines to a 64-byte
+check line, so one check line covers 1 KB of data. The block caches 256 check lines (16 KB) in four ways and
+serves one lookup or update per ``core_clk`` cycle, which is 64 GB/s and matches two x32 subchannels at
+8000 MT/s. A lookup's check word waits in a queue of its read port and joins the data line on its way to the
+decoder. An update brings a byte-masked delta, and because the code is linear the block folds the delta's
+parity into its copy and writes the new word through to DRAM without reading the data again. The controller's
+576-bit PHY write-data bus crosses the block in exactly two register stages, which we own.
+
+The block is built flat in ASAP7 as the level ``chiffchaff``, from about 49,000 cells and 20 SRAM macros, and
+signed off at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF. The ports, encodings, ordering outcomes and
+reset behaviour as the pins see them are in the interface specification (Chiffchaff-CSC interface). This
+document explains how the block does it, and derives the sizes, budgets and floorplan.
+
+Check code
+----------
+
+The code's conventions and a worked example are in the interface specification, section Check code. In
+hardware the parity of a delta is a fixed linear map from 512 delta bits to 32 check bits. We build it as an
+XOR tree in ``csc_gf_parity``, in which each check bit draws on between 238 and 268 delta bits (about half).
+
+The tree is cut into two levels. In Q1 each byte is masked and each group of eight bytes (64 bits) is reduced
+to a 32-bit partial parity, so every partial bit is an XOR of about 32 inputs. The 256 partial bits are
+registered, and in Q2 each check bit is the XOR of its eight partials. The eight group slices sit under their
+64 delta pins on the north edge, so the wide input never travels far, and only 256 registered bits leave the
+slices. The matrix is generated from the code by the reference model (``rs.parity_matrix``), and the RTL is
+checked against the model's vectors in ``tests/cases/rs_vectors.txt``.
+
+Address map
+-----------
+
+The fields, the check-line address with its subchannel rule and the bank map are in the interface
+specification, section Addresses. Two things follow from them for the design. First, a line's read port is
+addr[10], which is also set bit 0, so every line of a port sits in a set of one parity and both a lookup's data
+and its line's fill come back on the same port. Second, a line in way *w* of set *s* lies whole in bank
+{w, s[1:0]}, so a lookup reads one 64-bit word of one bank and an install writes eight words of one bank.
+The 64 sets times four ways are spread over sixteen banks of 128 words, and consecutive sets fall in different
+banks, so a sequential stream touches the banks in turn.
+
+Pipeline
+--------
+
+The lookup and update pipeline runs on ``core_clk``. A request is accepted at edge *k* into the request
+register, and stage Q*n* is the cycle that starts at edge *k* + *n*. Every resource that the request could need
+is reserved at acceptance, so nothing after Q0 stalls.
+
+=====  =========================================================================================================
+Stage  Work
+=====  =========================================================================================================
+Q0     Request register at the north pins, op decode, drop checks (port, tag bit 7, port state)
+Q1     Tag macro read of all four ways, byte mask and first XOR level of the parity in eight 64-bit groups,
+       address compare against the miss queue
+Q2     Tag compare and hit way, pseudo-LRU update, miss-queue compare completed with the misses in Q2 and Q3,
+       second XOR level to the 32-bit parity, release of reservations that are not needed
+Q3     Bank read address and parity broadcast to the sixteen update slices, miss-entry allocation or fold,
+       install-buffer read or fold, fill request into its output register
+Q4     Bank read data, forwarding, XOR and half-word mask merge in the update slice, bank write at the end of Q4
+Q5     Check word into the port's check queue, write-through into its queue
+=====  =========================================================================================================
+
+The fill request of a missing request is formed in Q3, loaded into its output register at edge *k* + 4 and
+sampled by the scheduler at edge *k* + 5, which sets ``FILL_LATENCY`` to 5.
+
+The update loop is the block's tightest path. Two updates of one word can be accepted at consecutive edges,
+and the second reads the bank in the cycle in which the first writes it. The update slice beside each bank
+keeps the word and address it last wrote and forwards them, because the macro returns undefined data for a word
+read while it is written (our behavioural model returns the inverted stored word so that a missing forward is
+seen). The loop is bank read data, forward mux, XOR with the parity, mask merge and the bank's write pins, all
+inside the channel shared by a facing pair of banks. We estimate it at about 400 ps of the 1,000 ps cycle at
+SS, which rests on the macros' typical-only Liberty and is therefore an estimate. Only the registered parity,
+address and control are broadcast to the slices, one cycle ahead in Q3. The broadcast to the farthest bank is
+estimated at about 350 ps.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Unit
+     - Function
+     - Size (about)
+   * - ``csc_req_in``
+     - Request register, decode, ready and reservation counters
+     - 650 flops
+   * - ``csc_gf_parity``
+     - 512-to-32 XOR tree in two levels, 256 partial bits registered
+     - 6,500 cells
+   * - ``csc_tag_array``
+     - Four tag macros, 256 valid bits, pseudo-LRU, compare, victim choice
+     - 2,000 cells
+   * - ``csc_miss_queue``
+     - 16 entries (line, slot, folded parity, fill state, generation), fill requests and credits
+     - 1,400 flops
+   * - ``csc_fill_unit``
+     - Two 512-bit fill buffers per read port, one install buffer, install sequencer
+     - 2,600 flops
+   * - ``csc_bank_array``
+     - Sixteen symbol banks, each with its update slice (forward register, XOR, mask), lookup read mux
+     - 3,500 cells
+   * - ``csc_wt_queue``
+     - Write-through queue of 8 entries and its credits
+     - 700 flops
+   * - ``csc_check_queue``
+     - 32 entries of check word (or stored folded parity and fill buffer while pending) and tag, one per read port
+     - 2 x 1,500 flops
+   * - ``csc_read_port``
+     - Capture flops, elastic FIFO of ``ELASTIC_DEPTH`` beats, Gray pointers, one per read port
+     - 2 x 1,600 flops
+   * - ``csc_read_merge``
+     - First-beat and completed-line registers per port, check word from the queue or the fill buffer, tag match, round-robin arbiter, decoder register
+     - 1,650 flops
+   * - ``csc_wdb_pipe``
+     - Two 576-bit register stages
+     - 1,152 flops
+   * - ``csc_config``
+     - ``check_base``, invalidation, error counters
+     - 150 flops
+
+Cells that are not plain logic stand behind wrappers: ``csc_symbol_bank`` (fakeregfile_128x64, both clock pins
+on ``core_clk``), ``csc_tag_ram`` (fakeram7_64x28), ``csc_clock_gate`` (the kit's ICG with its test enable),
+``csc_sync`` and ``csc_reset_sync``. The kit has no usable behavioural model of either macro, so we wrote both
+for the testbench.
+
+The plan is 49,000 cells. ``ELASTIC_DEPTH`` moves the size by about 1,100 cells a step. It is planned at 5 and
+accepted from 4 to 7 with the rate unchanged, and after the first synthesis it is set to the value that comes
+nearest 49,000.
+
+Misses, fills and ordering
+--------------------------
+
+What the pins see of misses and fills is in the interface specification, sections Fills and Ordering where
+requests meet. Inside, a line is in one of four states: absent, missing (it has miss entries and possibly a fill
+in flight), installing (it is in the install buffer) and valid (it holds a way).
+
+Miss entries. The first request that misses a line takes the line's head entry, whose index and generation
+form the fill tag. An update to a missing line folds its parity into the line's entry for its slot, and takes a
+new entry only for a slot that no entry of the line holds yet, so same-slot updates cost nothing more. A lookup
+to a missing line takes no entry. It stores the slot's current folded parity and the index of the line's fill
+buffer in its check-queue entry and waits there. Entries that hold an update each keep a write-through queue
+entry reserved until the install, which bounds them at eight.
+
+One fill per line. The compare against the miss queue starts in Q1 and, in Q2, also sees the misses that are
+in Q2 and Q3 of the same cycle, so a request that follows a miss by one or two cycles finds the line missing
+even though the miss has not yet allocated its entry. A line therefore never has two head entries, two fills
+or two ways.
+
+Pending lookups. When a pending lookup's data line reaches the merge, its check word is the fill line's slot
+XOR the stored parity, read from its own port's fill buffer. The scheduler reads a lookup's data no earlier than
+``FILL_LATENCY`` + 1 cycles after acceptance and behind every fill it has received by then on that port, and
+each port returns in order, so the fill is always in the buffer first. Because a line's port is addr[10], the
+fill and every lookup waiting for it share one port.
+
+Generations. Each entry has a 3-bit generation, carried in its fill tag. A port reset increments the generation
+of every entry of that port's lines that waits for a fill, so a fill that was in flight no longer matches and is
+dropped when it arrives. An entry is held until its own fill has been retired in this way or installed.
+
+Configuration. A configuration write or status read stops acceptance behind it and waits until Q1 to Q5, the
+miss queue, the write-through queue and both check queues are empty and no install is in progress. The write
+then changes ``check_base`` and clears every valid bit and the pseudo-LRU state in one cycle. Waiting for the
+pipeline as well as the queues keeps an older update's write-through from using the new base and an older miss
+from filling after the invalidation.
+
+Install and victim choice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fills arrive in their port's fill buffer. The install sequencer takes one line at a time into the install buffer,
+in the order of arrival, and from then on the line is installing. The install buffer starts as the fill XOR the
+parities folded into the line's entries, which are freed, and every request to the line reads or folds there.
+
+The victim is chosen at the install, never earlier, so a missing line holds no way. An invalid way is taken
+first. A way is not eligible while its line has a write-through in Q4, Q5 or the write-through queue, which
+keeps a line from missing while its own write-through waits and so keeps every fill from overtaking a
+write-through of its line. A way is also not eligible while a lookup or update in Q2 or Q3 has hit it, including
+the Q2 result of the choosing cycle, because that request will read or write the way's bank words in Q4. Among
+eligible valid ways the pseudo-LRU way is taken, else the lowest-numbered eligible way. With no eligible way the
+install waits and the line stays in the install buffer, which serves its requests meanwhile.
+
+The install writes the tag and valid bit in a cycle in which the request port has inserted a bubble
+(``req_ready`` low for one cycle), because the tag macro has a single port and Q1 reads it whenever a request is in Q1.
+The eight words go into the bank in cycles in which Q4 does not write that bank, so an install never delays a
+request. An update that folds into a word that has already been copied to the bank marks the word for rewriting.
+The line becomes valid only when no word is marked and no request bound for the install buffer is in Q1 to Q4.
+The write-throughs of the line's updated slots then enter the write-through queue, one per slot, and the fill
+buffer is released once the last lookup that needs it has left the merge.
+
+Read path
+---------
+
+Each read port captures its beats in a row of flip-flops beside its pins on its own forwarded clock, and writes
+them into an elastic FIFO of ``ELASTIC_DEPTH`` beats. The Gray write pointer crosses to ``core_clk`` through a
+two-flop synchronizer. Each pointer runs over 2 x ``ELASTIC_DEPTH`` states in a code that changes one bit per
+step at every depth from 4 to 7 (a symmetric slice of the reflected Gray code), because a plain binary-to-Gray
+pointer over an odd depth changes two bits at the wrap.
+
+On the core side the read never stalls. A first beat goes into the port's first-beat register, and the second
+beat joins it into the completed-line register. A data line is matched with the head of its check queue, and
+its check word comes from the head entry or, for a pending lookup, from the fill buffer. A round-robin arbiter
+gives the decoder register to one completed line per cycle, and the status reply only when neither port has one
+waiting. The completed-line register lets a line wait one cycle while the port's next first beat arrives, so the
+two ports completing a line in the same cycle lose nothing. A fill line (tag bit 7 set) goes to its fill buffer
+instead of the decoder.
+
+Read latency budget, from the rclk edge that samples a line's second beat to the edge at which ``dec_valid`` is
+sampled:
+
+=========================================  =============  ========================================
+Step                                       Core cycles    Note
+=========================================  =============  ========================================
+Capture flop to FIFO word and pointer      1              One rclk cycle, taken as one core cycle
+Write pointer through the synchronizer     up to 3        Two flops and up to one cycle of phase
+FIFO read and join into the line register  1
+Arbitration into the decoder register      1
+Loss of an arbitration to the other port   1              A completed line waits at most one cycle
+Total                                      7              Limit 8, one cycle in hand
+=========================================  =============  ========================================
+
+A pending lookup's check word is read from the fill buffer in the join cycle, so a lookup that waited for a fill
+takes the same 7 cycles. The synchronizer step is where the FIFO depth matters. At one beat per rclk cycle the
+FIFO holds the beats written during the pointer's crossing and read, about four, so a depth of 4 just suffices
+and 5 leaves one beat in hand. A beat stays in the FIFO at most ``ELASTIC_DEPTH`` - 1 rclk cycles, which the
+read-port testbench shows at depths 4 and 7.
+
+Clocks
+------
+
+==============  ====================  ====================================  ======================================
+Clock           Period (func, shift)  Sinks                                 Tree targets at SS
+==============  ====================  ====================================  ======================================
+``core_clk``    1.0 ns, 10 ns         about 13,000 flops, 36 macro clock    skew 80 ps, insertion 350 ps
+                                      pins
+``rclk_a``      1.0 ns, 10 ns         about 1,600 flops, south edge         insertion 150 ps, capture spread 40 ps
+``rclk_b``      1.0 ns, 10 ns         about 1,600 flops, south edge         insertion 150 ps, capture spread 40 ps
+==============  ====================  ====================================  ======================================
+
+The three clocks are asynchronous to each other in both modes, and the uncertainty is 30 ps for setup and 8 ps
+for hold. The 36 macro clock pins are the two clock pins of each symbol bank and one of each tag macro, and they
+count in the ``core_clk`` skew. The ``core_clk`` insertion limit lets the top balance the block with the
+controller's other blocks. The only paths between clocks are the FIFOs' Gray pointers and data words and the
+reset crossings, and each has a max-delay bound of one core period with no other exception. The data words are
+safe under that bound because a word is written at least two core cycles before its pointer step reaches the
+read side through the synchronizer.
+
+Per-port capture figure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The PHY guarantees data valid at our pins from 350 ps after a rising rclk edge to 80 ps after the next, and the
+beat is captured at that next edge. For each capture flop, the capture figure is the data arrival at D from its
+data pin less the clock arrival at CK from the rclk pin. With 30 ps of setup uncertainty, 8 ps of hold
+uncertainty and the flop's own setup and hold, setup holds while the figure is below about +580 ps and hold
+while it is above about -70 ps. With the rclk tree at its 150 ps limit, the data path from pin to D must
+therefore take at least about 80 ps. We aim for a figure of 0 to +40 ps at every capture flop of a port, by
+placing the capture row next to the pins, driving it from a short balanced rclk spine, and padding each data
+input to match, so the 40 ps spread rather than the window decides. Each port's minimum and maximum figure,
+measured on the routed block at both corners, are handed to the top.
+
+Resets
+------
+
+The reset outcomes at the pins, the minimum lengths and the scheduler's and PHY's duties are in the interface
+specification, sections Resets and Scheduler and PHY obligations. Each reset pin passes through a
+``csc_reset_sync`` of two flops in every domain that it reaches and is then used synchronously, because ASAP7's
+scan flops have no asynchronous reset.
+
+================  ===========================================================================================
+Reset             Structure
+================  ===========================================================================================
+``core_rst_n``    Synchronized in ``core_clk`` for the core. ANDed with each port pin before that port's
+                  rclk-side synchronizer, so it holds both read ports in reset.
+``rclk_x_rst_n``  Synchronized in ``rclk_x`` (with ``core_rst_n``) for the capture flops and FIFO write side.
+                  That rclk-side reset is synchronized again into ``core_clk`` and ANDed with the core reset
+                  to give the port's core-side reset, which flushes the FIFO read side and the port's state.
+================  ===========================================================================================
+
+The minimum length of 16 cycles of every clock that a reset touches covers the longest chain with more than
+twice its length in hand. For a port reset that chain is two rclk cycles into the rclk side, up to three core
+cycles to see it in the core, and one cycle to flush the port's queue and buffers. For the core reset it is the
+same chain through both ports and the six pipeline stages, which the synchronous reset clears at once.
+
+Each domain alone. The core reset clears every core register and holds both ports. A port reset clears its
+rclk side at once and its core side a few cycles later, and touches the core's shared state only by retiring
+the port's fills. During that window the port's lookups may still be accepted, and their entries are flushed
+and counted. The other port and cached lines are untouched.
+
+Together. The core reset contains the port resets, so asserting or releasing a port reset within a core reset
+changes nothing. A port whose pin stays low past the core reset leaves reset later on its own.
+
+After a port reset, lines with waiting updates send their fills again on the same port, and acceptance stays
+stopped until every one of them has been sent. Stopping acceptance is simpler than letting a new lookup race a
+resend, and a port reset is rare. The scheduler holds the reset until every read that it issued earlier on the
+port has completed at the PHY, and discards every read of the port that it had not issued, so no data line from
+before the reset can return after it.
+
+Modes
+-----
+
+There are two modes, ``func`` and ``shift``, each with its own constraints. In ``shift`` the three clocks run at
+100 MHz, ``scan_en`` and ``test_mode`` are 1, each clock gate is held open through its test enable, and each
+reset synchronizer is bypassed so that the resets act from their pins. There are 20 mux-D scan chains, 16 on
+``core_clk`` and 2 on each read clock, so no chain mixes clocks. They average about 810 flops, so one load takes
+about 8.1 us at 100 MHz. Flops are swapped to scan flops after the floorplan and stitched by location after the
+first global placement. In ``shift`` the scan ports get 3 ns on each side.
+
+Port budgets
+------------
+
+Budgets count from the mean ``core_clk`` arrival at the block's registers, with 30 ps of setup uncertainty.
+Every port is driven by BUFx2_ASAP7_75t_R (clocks by BUFx4_ASAP7_75t_R) and every output sees 4 fF.
+
+==================================  ==========  ========  ========================================================
+Interface                           Direction   Budget    Left inside the block for a 1.0 ns cycle
+==================================  ==========  ========  ========================================================
+Requests, ``fill_credit``,          in          450 ps    About 520 ps from the pin to the flop's D, less setup
+``wt_credit``
+``req_ready``, fill, write-through  out         500 ps    About 470 ps from the clock at the flop to the pin
+Decoder                             out         400 ps    About 570 ps
+``wdb_in``                          in          550 ps    About 420 ps
+``wdb_out``                         out         400 ps    About 570 ps
+Read ports                          in          Window    Timed at the pin against their own rclk, see the capture
+                                                          figure
+==================================  ==========  ========  ========================================================
+
+Every input and output of the core is a register at the pins, so each budget holds a single wire and buffer
+stage. ``req_ready`` is a register output, and the request register sits under the request pins.
+
+Rate and sizes
+--------------
+
+Rate. Every lookup or update that hits takes one cycle, so the workload run (every request hits after warm-up,
+both read ports return lines back to back) is planned at 1,000 requests and 1,000 decoder lines per kcycle. A
+miss costs one accepted request for the tag bubble of its install. Streaming reads that miss once per check line
+then reach about 940 requests per kcycle while the fill buffers keep up. With two fill buffers per port and
+about 50 cycles of read latency, a buffer is held from its fill request to the data of the check line's
+sixteenth lookup, about 16 + 50 + 12 = 78 cycles, so one port's streaming misses reach only about
+2 x 16 / 78, or 410 requests per kcycle. That figure is open. The rate target applies to hits, and the
+streaming-miss rate is measured by its own bench run.
+
+Reservations. A request's reservations are released by its Q2 result, so each request holds them over three
+acceptance edges (*k*, *k* + 1 and *k* + 2). One request per cycle therefore needs three free units of every
+reserved resource. The check queues (32), the miss queue (16) and the write-through queue (8) have that easily,
+and the fill credits have it while at most one fill is outstanding. Two fill buffers per port do not, so a run of
+three or more consecutive requests for one port's lines loses a cycle in every three. A workload that alternates
+the ports stays within the limit. This is open alongside the streaming-miss figure.
+
+================================  ======  ======================================================================
+Size                              Value   Derivation
+================================  ======  ======================================================================
+Check queue per port              32      A port delivers a line every two cycles, so 32 entries cover 64 cycles
+                                          from a lookup's acceptance to its data line at the full rate
+Miss entries                      16      Four fills in flight (the credits) plus up to eight updated slots of
+                                          missing lines, with four in hand
+Write-through queue and credits   8       Bounds the updated slots held in miss entries as well
+Fill credits                      4       Three for the pipeline's reservations plus one outstanding fill
+Fill buffers per port             2       One filling while one serves its lookups (see the rate note above)
+``ELASTIC_DEPTH``                 5       Four beats in the crossing plus one in hand, accepted from 4 to 7
+Counters                          16 bit  Saturating, so an error burst cannot wrap to zero
+================================  ======  ======================================================================
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros are fixed by the kit: a fakeregfile_128x64 is 8.36 x 33.6 um (281 um2) and a fakeram7_64x28 is
+14.63 x 6.0 um (88 um2), so sixteen banks and four tag macros take 4,845 um2. The cells take about 9,000 um2
+with scan flops. At 53% utilization of the core area, counting cells and macros, the block needs
+(9,000 + 4,845) / 0.53 = 26,100 um2, and at 1.25:1 that is about 180 x 145 um. At RTL freeze the outline is
+derived again from the area of the placed design with its scan flops, never from the synthesized area, because
+the swap to scan flops after the floorplan adds 0.073 um2 per flop (about 1,200 um2 for about 16,000 flops),
+which would raise the utilization from 53% to about 58%.
+
+Pins and edges
+~~~~~~~~~~~~~~
+
+===========  ====================================================================  ======  ==================
+Edge         Ports                                                                 Pins    Length at 2 tracks
+===========  ====================================================================  ======  ==================
+North        Requests and ``core_clk`` (centre), fill and write-through            1,343   129 um of 180
+             (east part), ``wdb_in`` (west part)
+South        Read ports with ``rclk_a`` and ``rclk_b`` (east part),                1,108   106 um of 180
+             ``wdb_out`` (west part)
+East         Decoder                                                               555     53 um of 145
+West         Resets and test                                                       45
+===========  ====================================================================  ======  ==================
+
+North and south pins use the vertical layers M5 and M7, at two M5 tracks (96 nm) per pin, and east and west
+pins the horizontal M4 and M6.
+
+Macro field
+~~~~~~~~~~~
+
+The sixteen banks fill the middle of the block in two rows of four facing pairs. The pins of a fakeregfile are
+on its west edge, so the east bank of each pair is mirrored and both banks' pins face a shared channel of about
+10 um, which holds the two banks' update slices. Bank {w, s[1:0]} is placed in the north row for ways 0 and 1
+and the south row for ways 2 and 3, in pair s[1:0] from west to east, with the lower way on the west side of the
+channel. The field is then about 8 x 8.36 + 4 x 10 = 107 um wide and 2 x 33.6 plus a 10 um aisle, about 77 um
+tall. The parity and address broadcast enters the field from the north through the aisle and the channels.
+
+Bands
+~~~~~
+
+========  ==================================================================================================
+Band      Contents
+========  ==================================================================================================
+North     Request register, the eight parity slices under their delta pins, the four tag macros stacked with
+          their pins toward the Q1 and Q2 logic, the miss and write-through queues under the scheduler pins
+South     The read ports' capture rows and FIFOs beside their pins, the check queues, the line assembly and
+          the fill buffers
+East      The decoder register along its pins
+West      The write-data bus: stage 1 under its entry pins in the north-west and stage 2 above its exit pins
+          in the south-west, with rows for its repeaters between them
+========  ==================================================================================================
+
+The write-data bus may also cross the macros on M5 to M7, since the macros block only M1 to M4. Signals route
+on M1 to M7, and SLVT cells are at most 25% of the cells.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 rails along the rows, M5 and M6 straps that also cross the macros' M4 supply stripes, and M8
+and M9 straps that carry the block's supply pins. The static drop is at most 2% per rail, which is 12.6 mV at
+0.63 V. That limit is this level's share, since in the chip's hierarchy the drops of the levels add. The macros
+draw 2.5 mW for each symbol bank and 1 mW for each tag macro, 44 mW together and concentrated in the macro
+field, where the M5 and M6 straps over the banks carry the densest current. We estimate the cells at about
+55 mW at 1 GHz from their count and the workload's activity, so the block draws about 100 mW, or 160 mA per
+rail. Both figures are estimates until the power run on the routed block with the workload's activity.
+
+Verification
+------------
+
+The reference model (``model/csc_model.py``, with the code in ``model/rs.py``) computes every check word,
+write-through, fill request and status reply at the transaction level, and its tests cover linearity, known
+answers, the address map and random traffic with port resets against a model of the scheduler. It writes the
+vectors in ``tests/cases``. The top-level testbench is written from the interface specification and runs the
+workload, random traffic, collisions, full queues, each reset, tag mismatch, configuration, latency and
+streaming misses. A separate read-port testbench runs the FIFO at ``ELASTIC_DEPTH`` 4 and 7. The ordering rules
+are model-checked in two Murphi models (the messages, and the Q0 to Q5 pipeline with its tables and bypasses).
+The design review records which run covers each finding.
+
+Open points
+-----------
+
+* Streaming misses reach about 410 requests per kcycle on one port with two fill buffers per port, against about
+  940 that the pipeline allows.
+* Two fill buffers per port sustain one request per cycle only when no more than two of any three consecutive
+  requests are for one port's lines, even when every request hits.
+* Every figure that rests on the macros' typical-only Liberty (the update loop, the broadcast, macro setup and
+  clock-to-output) is an estimate until sign-off at SS with an abstract of the macros.
