@@ -1,0 +1,365 @@
+// Request register, drop checks, req_ready and the reservation counters
+//
+// A request is registered at the pins (Q0), and configuration and status packets
+// wait there until the configuration unit has done them. Every lookup or update
+// reserves at acceptance all that it could need, and req_ready is computed one
+// cycle ahead from counters of what is still unreserved. The release of a
+// request that hits is known in Q1 and only picks among compares made early in
+// the cycle, so a hit holds its reservations over two acceptance edges.
+module csc_req_in (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+
+  // request pins
+  input  logic              req_valid,
+  output logic              req_ready,
+  input  logic [1:0]        req_op,
+  input  logic              req_port,
+  input  logic [7:0]        req_tag,
+  input  logic [43:6]       req_addr,
+  input  logic [511:0]      req_delta,
+  input  logic [63:0]       req_mask,
+
+  // port state
+  input  logic [1:0]        port_rst_n,
+  input  logic [1:0]        mismatch,
+  output logic [1:0]        port_up,
+
+  // Q0 towards the pipeline and the parity unit
+  output logic              q0_valid,
+  output logic              q0_update,
+  output logic [7:0]        q0_tag,
+  output logic [43:6]       q0_addr,
+  output logic [511:0]      q0_delta,
+  output logic [63:0]       q0_mask,
+  output logic              q0_parity_load,
+  output logic              drop_pulse,
+
+  // configuration and status packets
+  output logic              control_valid,
+  output logic              control_status,
+  output logic [43:11]      control_base,
+  output logic              control_port,
+  output logic [6:0]        control_tag,
+  input  logic              control_done,
+
+  // acceptance holds
+  input  logic              tag_bubble_request,
+  input  logic              install_hold,
+  input  logic              resend_hold,
+
+  // resent fills take a credit and a buffer from the pool
+  input  logic              resend_request,
+  input  logic              resend_port,
+  output logic              resend_grant,
+
+  // release of a Q1 hit, late in the cycle
+  input  logic              q1_hit_release,
+  input  logic              q1_port,
+
+  // registered releases
+  input  logic              release_entry,
+  input  logic              release_credit,
+  input  logic              release_buffer,
+  input  logic              release_buffer_port,
+  input  logic              release_wt,
+  input  logic [4:0]        entries_freed,
+  input  logic [1:0][1:0]   buffers_freed,
+  input  logic [1:0][5:0]   queue_freed,
+  input  logic              wt_sent,
+  input  logic              fill_credit
+);
+
+  localparam logic [5:0] QUEUE_DEPTH  = 6'd32;
+  localparam logic [4:0] MISS_ENTRIES = 5'd16;
+  localparam logic [2:0] FILL_CREDITS = 3'd4;
+  localparam logic [1:0] FILL_BUFFERS = 2'd2;
+  localparam logic [3:0] WT_DEPTH     = 4'd8;
+
+  // port state, two cycles behind the read ports so that a resend hold is
+  // raised before the core serves a port that has just left reset
+  logic [1:0] port_seen;
+  logic [1:0] fault;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_seen <= 2'b00;
+      port_up   <= 2'b00;
+    end else begin
+      port_seen <= port_rst_n;
+      port_up   <= port_seen;
+    end
+  end
+
+  // a tag mismatch faults the port until its reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fault <= 2'b00;
+    else
+      fault <= port_rst_n & (fault | mismatch);
+  end
+
+  // acceptance and the Q0 register
+  logic         accept;
+  logic         q0_full;
+  logic [1:0]   q0_op;
+  logic         q0_req_port;
+  logic [43:6]  q0_req_addr;
+  logic         q0_clk;
+
+  assign accept = req_valid & req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      q0_full <= 1'b0;
+    else
+      q0_full <= accept;
+  end
+
+  csc_clock_gate u_q0_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gated_clk   (q0_clk)
+  );
+
+  always_ff @(posedge q0_clk) begin
+    q0_op       <= req_op;
+    q0_req_port <= req_port;
+    q0_tag      <= req_tag;
+    q0_req_addr <= req_addr;
+    q0_delta    <= req_delta;
+    q0_mask     <= req_mask;
+  end
+
+  // Q0 decode and drop checks
+  logic q0_lookup;
+  logic q0_port;
+  logic drop;
+
+  assign q0_lookup = q0_full & (q0_op == 2'd0);
+  assign q0_update = q0_full & (q0_op == 2'd1);
+  assign q0_port   = q0_req_addr[10];
+  assign q0_addr   = q0_req_addr[43:6];
+
+  always_comb begin
+    drop = 1'b0;
+    if (q0_req_port != q0_port)
+      drop = 1'b1;
+    if (q0_tag[7])
+      drop = 1'b1;
+    if (!port_up[q0_req_port])
+      drop = 1'b1;
+    if (fault[q0_req_port])
+      drop = 1'b1;
+  end
+
+  assign q0_valid       = q0_update | (q0_lookup & ~drop);
+  assign q0_parity_load = q0_update;
+  assign drop_pulse     = q0_lookup & drop;
+
+  // configuration and status packets wait in Q0
+  logic control_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      control_pending <= 1'b0;
+    else if (accept & req_op[1])
+      control_pending <= 1'b1;
+    else if (control_done)
+      control_pending <= 1'b0;
+  end
+
+  assign control_valid  = control_pending;
+  assign control_status = q0_op[0];
+  assign control_base   = q0_req_addr[43:11];
+  assign control_port   = q0_req_port;
+  assign control_tag    = q0_tag[6:0];
+
+  // start-up delay after the core reset, so that both ports are seen out of
+  // reset before the first lookup
+  logic [2:0] start_count;
+  logic       started;
+
+  assign started = (start_count == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      start_count <= 3'd0;
+    else if (!started)
+      start_count <= start_count + 3'd1;
+  end
+
+  // one bubble per tag write
+  logic bubble_given;
+  logic bubble_now;
+
+  assign bubble_now = tag_bubble_request & ~bubble_given;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bubble_given <= 1'b0;
+    else
+      bubble_given <= tag_bubble_request & (bubble_given | bubble_now);
+  end
+
+  // what the Q0 request takes from the counters
+  logic       q0_takes;
+  logic [1:0] take_queue;
+  logic       take_entry;
+  logic [1:0] take_buffer;
+  logic       take_wt;
+
+  assign q0_takes       = q0_valid;
+  assign take_entry     = q0_takes;
+  assign take_queue[0]  = q0_lookup & ~drop & ~q0_port;
+  assign take_queue[1]  = q0_lookup & ~drop & q0_port;
+  assign take_buffer[0] = q0_takes & ~q0_port;
+  assign take_buffer[1] = q0_takes & q0_port;
+  assign take_wt        = q0_update;
+
+  // what the request at the pins would take if it is accepted now
+  logic       pin_lookup;
+  logic       pin_update;
+  logic [1:0] need_queue;
+  logic       need_entry;
+  logic [1:0] need_buffer;
+  logic       need_wt;
+  logic       need_port;
+
+  assign pin_lookup     = accept & (req_op == 2'd0);
+  assign pin_update     = accept & (req_op == 2'd1);
+  assign need_port      = req_op[0] ? req_addr[10] : req_port;
+  assign need_queue[0]  = pin_lookup & ~req_port;
+  assign need_queue[1]  = pin_lookup & req_port;
+  assign need_entry     = pin_lookup | pin_update;
+  assign need_buffer[0] = need_entry & ~need_port;
+  assign need_buffer[1] = need_entry & need_port;
+  assign need_wt        = pin_update;
+
+  // Q1 hits give back their entry, credit and buffer
+  logic [1:0] late_buffer;
+
+  assign late_buffer[0] = q1_hit_release & ~q1_port;
+  assign late_buffer[1] = q1_hit_release & q1_port;
+
+  // counters
+  logic [1:0][5:0] queue_count;
+  logic [4:0]      entry_count;
+  logic [2:0]      credit_count;
+  logic [1:0][1:0] buffer_count;
+  logic [3:0]      wt_count;
+  logic            credit_returned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_returned <= 1'b0;
+    else
+      credit_returned <= fill_credit;
+  end
+
+  // counts before the late releases
+  logic [1:0][5:0] queue_base;
+  logic [4:0]      entry_base;
+  logic [2:0]      credit_base;
+  logic [1:0][1:0] buffer_base;
+  logic [3:0]      wt_base;
+  logic [1:0]      buffer_released;
+
+  assign buffer_released[0] = release_buffer & ~release_buffer_port;
+  assign buffer_released[1] = release_buffer & release_buffer_port;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      queue_base[port]  = queue_count[port] + queue_freed[port] - 6'(take_queue[port]);
+      buffer_base[port] = buffer_count[port] + buffers_freed[port] + 2'(buffer_released[port]) - 2'(take_buffer[port]);
+    end
+    entry_base  = entry_count + entries_freed + 5'(release_entry) - 5'(take_entry);
+    credit_base = credit_count + 3'(credit_returned) + 3'(release_credit) - 3'(take_entry);
+    wt_base     = wt_count + 4'(wt_sent) + 4'(release_wt) - 4'(take_wt);
+  end
+
+  // A resend takes its credit and buffer only while req_ready is 0, so that
+  // no acceptance competes with it in the same cycle.
+  assign resend_grant = resend_request & ~req_ready & (credit_base != 3'd0) & (buffer_base[resend_port] != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count  <= {QUEUE_DEPTH, QUEUE_DEPTH};
+      entry_count  <= MISS_ENTRIES;
+      credit_count <= FILL_CREDITS;
+      buffer_count <= {FILL_BUFFERS, FILL_BUFFERS};
+      wt_count     <= WT_DEPTH;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        queue_count[port]  <= queue_base[port];
+        buffer_count[port] <= buffer_base[port] + 2'(late_buffer[port]) - 2'(resend_grant & (resend_port == 1'(port)));
+      end
+      entry_count  <= entry_base + 5'(q1_hit_release);
+      credit_count <= credit_base + 3'(q1_hit_release) - 3'(resend_grant);
+      wt_count     <= wt_base;
+    end
+  end
+
+  // Each resource must keep one unit after the request now at the pins, so
+  // that the next request finds what it could need. The compares use the
+  // early counts, and the late release and the pin request only pick one.
+  function automatic logic keeps_one(input logic at_least_one, input logic at_least_two, input logic late,
+                                     input logic need);
+    if (need)
+      return late ? at_least_one : at_least_two;
+    return late | at_least_one;
+  endfunction
+
+  logic [1:0] queue_ok;
+  logic [1:0] buffer_ok;
+  logic       entry_ok;
+  logic       credit_ok;
+  logic       wt_ok;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      queue_ok[port]  = keeps_one(queue_base[port] >= 6'd1, queue_base[port] >= 6'd2, 1'b0, need_queue[port]);
+      buffer_ok[port] = keeps_one(buffer_base[port] >= 2'd1, buffer_base[port] >= 2'd2, late_buffer[port],
+                                  need_buffer[port]);
+    end
+    entry_ok  = keeps_one(entry_base >= 5'd1, entry_base >= 5'd2, q1_hit_release, need_entry);
+    credit_ok = keeps_one(credit_base >= 3'd1, credit_base >= 3'd2, q1_hit_release, need_entry);
+    wt_ok     = keeps_one(wt_base >= 4'd1, wt_base >= 4'd2, 1'b0, need_wt);
+  end
+
+  // req_ready
+  logic ready_next;
+  logic resources_ok;
+  logic held;
+
+  assign resources_ok = (&queue_ok) & (&buffer_ok) & entry_ok & credit_ok & wt_ok;
+  assign held         = bubble_now | install_hold | resend_hold | resend_grant;
+
+  always_comb begin
+    ready_next = started & resources_ok & ~held;
+    if (control_pending & ~control_done)
+      ready_next = 1'b0;
+    if (accept & req_op[1])
+      ready_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      req_ready <= 1'b0;
+    else
+      req_ready <= ready_next;
+  end
+
+  // counters never pass their sizes
+  property counts_bounded;
+    @(posedge clk) disable iff (!rst_n)
+      (queue_count[0] <= QUEUE_DEPTH) && (queue_count[1] <= QUEUE_DEPTH) && (entry_count <= MISS_ENTRIES)
+      && (credit_count <= FILL_CREDITS) && (buffer_count[0] <= FILL_BUFFERS)
+      && (buffer_count[1] <= FILL_BUFFERS) && (wt_count <= WT_DEPTH);
+  endproperty
+
+  assert property (counts_bounded);
+
+endmodule
