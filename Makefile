@@ -1,0 +1,154 @@
+# Chiffchaff-CSC: synthesis, floorplan, scan and placement
+include tools/tools.mk
+
+TOP := chiffchaff
+THREADS ?= 8
+BUILD := build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/chiffchaff_func.sdc
+SDC_SHIFT := constraints/chiffchaff_shift.sdc
+CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) constraints/chiffchaff_common.tcl
+
+# Kit views: slow-corner Liberty in three Vt flavours with the macros last, and LEF
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+LIB_SLOW := $(foreach vt,RVT LVT SLVT, \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeram7_64x28.lib
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+export LIB_SLOW LEF_FILES PLATFORM_DIR THREADS SDC_FUNC SDC_SHIFT
+export FLOW_BUILD := $(BUILD)
+export TMPDIR := /tmp
+
+FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(CONSTRAINTS)
+REPORTS := $(BUILD)/reports
+
+.PHONY: all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
+.DELETE_ON_ERROR:
+
+all: place check-place
+
+# A stage reruns when the content of its inputs changes. Its stamp holds a hash of
+# them and of the tool commands, and is rewritten only when that hash differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each run is logged in its stage's folder and timed in $(BUILD)/runtimes.txt
+define run
+	@echo "== $(1)"
+	@mkdir -p $(BUILD)/$(1)
+	@start=$$(date +%s); \
+	if ! $(2) > $(BUILD)/$(1)/$(1).log 2>&1; then tail -n 30 $(BUILD)/$(1)/$(1).log; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt
+endef
+
+# Synthesis
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(SYNTH_RUN) $(LIB_SLOW))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	$(call run,synth,SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
+	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
+
+# Layout stages, each from the checkpoint of the one before
+define layout_stage
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $(3) $(FLOW_COMMON),$$(PNR_RUN) $$(LIB_SLOW) $$(LEF_FILES))
+
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
+	$$(call run,$(1),NETLIST=$(BUILD)/synth/$(TOP).v $$(PNR_RUN) flow/$(1).tcl)
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v,flow/settings/floorplan.tcl))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan/floorplan.odb,flow/settings/pdn.tcl))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.odb,flow/settings/scan.tcl))
+$(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/scan_swap.odb,flow/settings/place.tcl))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/global_place.odb,flow/settings/scan.tcl))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,flow/settings/place.tcl))
+
+# The floorplan target includes the power grid
+floorplan: $(BUILD)/pdn/pdn.odb
+
+# Reports and checks of the placed design. Each leaves a status, and place fails
+# after all have run if any of them failed.
+PLACED := $(BUILD)/detail_place/detail_place.odb
+CHECKS := timing_func timing_shift congestion place_checks
+
+define placed_check
+$(REPORTS)/$(1).sha256: $(PLACED) FORCE
+	$$(call stamp,$(PLACED) flow/$(2).tcl $(3) $(FLOW_COMMON),$$(PNR_RUN) $(4))
+
+$(REPORTS)/$(1).status: $(REPORTS)/$(1).sha256
+	@echo "== $(1)"
+	@if $(4) $$(PNR_RUN) flow/$(2).tcl > $(REPORTS)/$(1).log 2>&1; then echo pass > $$@; else echo fail > $$@; fi
+	@grep -E "^$(5)" $(REPORTS)/$(1).log || tail -n 5 $(REPORTS)/$(1).log
+endef
+
+$(eval $(call placed_check,timing_func,report_timing,,MODE=func,timing))
+$(eval $(call placed_check,timing_shift,report_timing,,MODE=shift,timing))
+$(eval $(call placed_check,congestion,congestion,flow/settings/place.tcl,,congestion))
+$(eval $(call placed_check,place_checks,place_checks,,,place checks))
+
+place: $(foreach check,$(CHECKS),$(REPORTS)/$(check).status)
+	@failed=$$(grep -L '^pass$$' $^); \
+	if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
+
+# Placement against the floorplan and scan targets
+check-place: $(PLACED)
+	python3 scripts/check_placement.py --def $(BUILD)/detail_place/$(TOP).def --settings flow/settings
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(PLACED)
+	$(call run,equiv,$(MAKE) --no-print-directory equivalence)
+
+equivalence:
+	$(call equivalence,$(BUILD)/detail_place/$(TOP).v,$(BUILD)/equiv)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Reference model and its vectors
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# Read port alone at ELASTIC_DEPTH 4 and 7
+READ_PORT_BENCH := build/tests/read_port_tb
+read-port-bench:
+	@mkdir -p $(READ_PORT_BENCH)
+	verilator --binary --timing -j 4 --top-module read_port_tb --Mdir $(READ_PORT_BENCH) -o read_port_tb \
+		tb/read_port_tb.sv rtl/csc_read_port.sv rtl/csc_sync.sv rtl/csc_reset_sync.sv rtl/csc_clock_gate.sv \
+		tb/models/ICGx1_ASAP7_75t_R.sv > $(READ_PORT_BENCH)/build.log 2>&1 || { tail -n 30 $(READ_PORT_BENCH)/build.log; exit 1; }
+	for seed in 1 2 3; do $(READ_PORT_BENCH)/read_port_tb +seed=$$seed | tail -n 3 | tee $(READ_PORT_BENCH)/run$$seed.log; \
+		tail -n 1 $(READ_PORT_BENCH)/run$$seed.log | grep -qx 'BENCH PASS' || exit 1; done
+
+test: model-test read-port-bench
+
+# Sign-off of the sources and the top-level testbench
+SIGNOFF_CONFIG := signoff/chiffchaff.toml
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/bench
+
+# Constraints and taps of the placed design
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place/$(TOP).def -j 8 --out build/signoff/early
+
+# Protocol models, outside CI
+model:
+	bash model/run_models.sh
+
+# Everything that a landing must pass
+ci: test bench place check-place equiv early

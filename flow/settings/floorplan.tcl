@@ -1,0 +1,56 @@
+# Outline
+# A 1.25:1 rectangle at about 53% utilization (cells with their scan flops, taps and
+# macros over the core). The outline follows from the placed area, so that the swap to
+# scan flops and the port buffers are counted in it: the first outline of 180 x 144 um
+# placed 15,809 um2 at 64%, which asks for a core of 193 x 155 um.
+set die_width 197.0
+set die_height 157.6
+set core_margin 2.0
+set target_utilization 0.53
+set utilization_tolerance 0.02
+set aspect_ratio 1.25
+
+# Macro field
+# Sixteen banks in two rows of four facing pairs, centred under the north band. Each
+# pair's inner channel holds the two update slices, which reach their bank's pins there.
+set north_band 38.0
+set west_band 26.0
+set bank_channel 18.0
+set bank_pair_gap 1.0
+set bank_row_gap 8.0
+
+# Tag macros stacked in the north band, pins to the west, facing the Q1 and Q2 logic
+set tag_orientation R0
+set tag_stack_x 138.0
+set tag_stack_top 2.0
+set tag_gap 1.0
+
+# Keep-outs
+# Rows and cells keep this far from every macro. The bank channels have no density limit:
+# with one at 60%, which only legalization obeys, 6,600 cells were moved over 10 um out of
+# the channels and the wire grew by 30%, against 1% without it.
+set macro_halo 2.0
+
+# Taps
+set tap_distance 25
+
+# Pin spans along each edge, in um from the die's lower left corner
+set pins_write_data_in {top 2 62}
+set pins_request {top 66 134}
+set pins_scheduler {top 158 192}
+set pins_write_data_out {bottom 2 62}
+set pins_read_a {bottom 100 134}
+set pins_read_b {bottom 150 184}
+set pins_decoder {right 8 76}
+set pins_scan_read {left 8 36}
+set pins_test_control {left 38 44}
+set pins_scan_core {left 46 150}
+set pin_layers {M4 M5}
+
+# The specification's edges, which the placed pins must keep
+set pin_sides {
+    top    {req_* fill_* wt_* wdb_in* core_clk}
+    bottom {rd_a_* rd_b_* rclk_a rclk_b wdb_out*}
+    right  {dec_*}
+    left   {scan_* *_rst_n test_mode}
+}

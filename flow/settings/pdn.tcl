@@ -1,0 +1,13 @@
+# Supply grid
+# M1 rails doubled on M2 as the kit does, M5 and M6 straps over the whole core (M5 crosses
+# the macros' own M4 stripes), and M8 and M9 straps that carry the block's supply pins.
+set rail_pitch 0.54
+set rail_width 0.018
+set m5_straps {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_straps {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m8_straps {width 1.6 spacing 1.6 pitch 20.0 offset 4.0}
+set m9_straps {width 1.6 spacing 1.6 pitch 20.0 offset 4.0}
+
+# Via cut pitches above M6, which the kit's rules need wider than the defaults
+set cut_pitch_m6_m8 0.078
+set cut_pitch_m8_m9 0.114
