@@ -28,6 +28,18 @@ module csc_bank_array (
   output logic [31:0] q4_result
 );
 
+  // Assertions wait until a reset from the pin has acted. The synchronizer's
+  // start state alone can give two reset cycles, so the flag waits for three,
+  // and as a two-state variable it starts at 0.
+  bit [1:0] reset_low;
+  bit       reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[0], !rst_n};
+    if (!rst_n && (&reset_low))
+      reset_seen <= 1'b1;
+  end
+
   logic [15:0][31:0] slice_result;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
@@ -126,8 +138,8 @@ module csc_bank_array (
     assign slice_result[bank] = read_q4 ? new_half : 32'd0;
 
     // the install never meets an update write or a read of its word
-    assert property (@(posedge clk) disable iff (!rst_n) !(install_write[bank] && write_q4));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(install_write[bank] && write_q4));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(install_write[bank] && selected && install_word == q3_word));
   end
 
@@ -138,6 +150,6 @@ module csc_bank_array (
       q4_result = q4_result | slice_result[bank];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(q3_read));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(q3_read));
 
 endmodule

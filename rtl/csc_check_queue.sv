@@ -144,8 +144,20 @@ module csc_check_queue (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && !pop && count == 6'd32));
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid == (count != 6'd0));
+  // Assertions wait until a reset from the pin has acted. The synchronizer's
+  // start state alone can give two reset cycles, so the flag waits for three,
+  // and as a two-state variable it starts at 0.
+  bit [1:0] reset_low;
+  bit       reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[0], !rst_n};
+    if (!rst_n && (&reset_low))
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(take && !pop && count == 6'd32));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_valid == (count != 6'd0));
 
 endmodule

@@ -36,14 +36,17 @@ module csc_config (
   input  logic [1:0]      stale
 );
 
-  // Drained is seen one cycle late, which is safe because acceptance is stopped.
+  // Drained is seen one cycle late, which is safe because acceptance is
+  // stopped. It is sampled only while the packet waits, since the request
+  // accepted just ahead of the packet sits in Q0 before that, where
+  // pipe_empty does not see it.
   logic drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       drained <= 1'b0;
     else
-      drained <= pipe_empty & misses_empty & wt_empty & (&queues_empty) & install_idle;
+      drained <= control_valid & pipe_empty & misses_empty & wt_empty & (&queues_empty) & install_idle;
   end
 
   logic act;

@@ -428,14 +428,26 @@ module csc_fill_unit (
   assign wt_fill_set  = line[5:0];
   assign wt_fill_way  = way;
 
+  // Assertions wait until a reset from the pin has acted. The synchronizer's
+  // start state alone can give two reset cycles, so the flag waits for three,
+  // and as a two-state variable it starts at 0.
+  bit [1:0] reset_low;
+  bit       reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[0], !rst_n};
+    if (!rst_n && (&reset_low))
+      reset_seen <= 1'b1;
+  end
+
   // every lookup that reads a buffer was counted in, and a held buffer gains none
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (buffer_alloc) |-> (buffer_state[{buffer_alloc_port, buffer_alloc_index}] == FREE));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (fill_take[0]) |-> (buffer_state[{1'b0, fill_take_buffer[0]}] == WAIT));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (fill_take[1]) |-> (buffer_state[{1'b1, fill_take_buffer[1]}] == WAIT));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (q3_lookup && port_up[q3_port]) |-> (buffer_state[{q3_port, q3_buffer}] != HELD));
 
 endmodule

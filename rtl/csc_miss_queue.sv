@@ -662,13 +662,28 @@ module csc_miss_queue (
 
   assign empty = ~|busy;
 
+  // Assertions wait until a reset from the pin has acted. The synchronizer's
+  // start state alone can give two reset cycles, so the flag waits for three,
+  // and as a two-state variable it starts at 0.
+  bit [1:0] reset_low;
+  bit       reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[0], !rst_n};
+    if (!rst_n && (&reset_low))
+      reset_seen <= 1'b1;
+  end
+
   // checks on the tables
-  assert property (@(posedge clk) disable iff (!rst_n) (q3_valid && q3_alloc) |-> ((q3_target & busy) == 16'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) (q3_valid && q3_alloc) |-> $onehot(q3_target));
-  assert property (@(posedge clk) disable iff (!rst_n) (q3_valid && q3_send) |-> (buffer_free[q3_port] != 2'b00));
-  assert property (@(posedge clk) disable iff (!rst_n) resend_grant |-> (buffer_free[resend_port] != 2'b00));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(line_slot));
-  assert property (@(posedge clk) disable iff (!rst_n) (install_updated <= 4'd8));
-  assert property (@(posedge clk) disable iff (!rst_n) !(q3_valid && q3_send && resend_grant));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (q3_valid && q3_alloc) |-> ((q3_target & busy) == 16'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (q3_valid && q3_alloc) |-> $onehot(q3_target));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (q3_valid && q3_send) |-> (buffer_free[q3_port] != 2'b00));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    resend_grant |-> (buffer_free[resend_port] != 2'b00));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(line_slot));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (install_updated <= 4'd8));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(q3_valid && q3_send && resend_grant));
 
 endmodule

@@ -352,9 +352,21 @@ module csc_req_in (
       req_ready <= ready_next;
   end
 
+  // Assertions wait until a reset from the pin has acted. The synchronizer's
+  // start state alone can give two reset cycles, so the flag waits for three,
+  // and as a two-state variable it starts at 0.
+  bit [1:0] reset_low;
+  bit       reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[0], !rst_n};
+    if (!rst_n && (&reset_low))
+      reset_seen <= 1'b1;
+  end
+
   // counters never pass their sizes
   property counts_bounded;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (queue_count[0] <= QUEUE_DEPTH) && (queue_count[1] <= QUEUE_DEPTH) && (entry_count <= MISS_ENTRIES)
       && (credit_count <= FILL_CREDITS) && (buffer_count[0] <= FILL_BUFFERS)
       && (buffer_count[1] <= FILL_BUFFERS) && (wt_count <= WT_DEPTH);

@@ -227,13 +227,25 @@ module csc_tag_array (
     end
   end
 
+  // Assertions wait until a reset from the pin has acted. The synchronizer's
+  // start state alone can give two reset cycles, so the flag waits for three,
+  // and as a two-state variable it starts at 0.
+  bit [1:0] reset_low;
+  bit       reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[0], !rst_n};
+    if (!rst_n && (&reset_low))
+      reset_seen <= 1'b1;
+  end
+
   // a line holds one way
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(q2_hits));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(q2_hits));
 
   // the Q1 hit is never taken away before Q2
-  assert property (@(posedge clk) disable iff (!rst_n) q1_hit |=> q2_hit);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) q1_hit |=> q2_hit);
 
   // an install chooses its victim before it sets the valid bit
-  assert property (@(posedge clk) disable iff (!rst_n) !(victim_take && install_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(victim_take && install_valid));
 
 endmodule

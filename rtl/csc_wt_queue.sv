@@ -193,12 +193,26 @@ module csc_wt_queue (
     end
   end
 
+  // Assertions wait until a reset from the pin has acted. The synchronizer's
+  // start state alone can give two reset cycles, so the flag waits for three,
+  // and as a two-state variable it starts at 0.
+  bit [1:0] reset_low;
+  bit       reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[0], !rst_n};
+    if (!rst_n && (&reset_low))
+      reset_seen <= 1'b1;
+  end
+
   // A block is reserved only when every earlier one is filled, and the
   // reservations made at acceptance keep the queue from overflowing.
-  assert property (@(posedge clk) disable iff (!rst_n) (block_size != 4'd0) |-> (&(filled | ~occupied)));
-  assert property (@(posedge clk) disable iff (!rst_n) block_size <= 4'd8);
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !occupied[write_pointer]);
-  assert property (@(posedge clk) disable iff (!rst_n) fill |-> (occupied[fill_pointer] && !filled[fill_pointer]));
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= WT_CREDITS);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (block_size != 4'd0) |-> (&(filled | ~occupied)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) block_size <= 4'd8);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> !occupied[write_pointer]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    fill |-> (occupied[fill_pointer] && !filled[fill_pointer]));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= WT_CREDITS);
 
 endmodule
