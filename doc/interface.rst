@@ -502,8 +502,9 @@ From 8 core cycles after the pin rises                  Served
 Between those two                                       Dropped and counted, or served
 ======================================================  ================================================================
 
-On the rclk side, beats sampled at the first two rising ``rclk_a`` edges at which the pin (and ``core_rst_n``)
-are seen high are ignored, and beats from the third such edge are captured.
+On the rclk side, a beat sampled at the first rising ``rclk_a`` edge at which the pin (and ``core_rst_n``) is
+seen high is ignored. In simulation beats from the second such edge are captured, but in silicon the reset
+synchronizer can take one edge more, so the PHY keeps the rule below and sends nothing before the fifth edge.
 
 Resets together
 ~~~~~~~~~~~~~~~
