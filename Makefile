@@ -132,8 +132,9 @@ read-port-bench:
 	verilator --binary --timing -j 4 --top-module read_port_tb --Mdir $(READ_PORT_BENCH) -o read_port_tb \
 		tb/read_port_tb.sv rtl/csc_read_port.sv rtl/csc_sync.sv rtl/csc_reset_sync.sv rtl/csc_clock_gate.sv \
 		tb/models/ICGx1_ASAP7_75t_R.sv > $(READ_PORT_BENCH)/build.log 2>&1 || { tail -n 30 $(READ_PORT_BENCH)/build.log; exit 1; }
-	for seed in 1 2 3; do $(READ_PORT_BENCH)/read_port_tb +seed=$$seed | tail -n 3 | tee $(READ_PORT_BENCH)/run$$seed.log; \
-		tail -n 1 $(READ_PORT_BENCH)/run$$seed.log | grep -qx 'BENCH PASS' || exit 1; done
+	for seed in 1 2 3; do $(READ_PORT_BENCH)/read_port_tb +seed=$$seed > $(READ_PORT_BENCH)/run$$seed.log 2>&1; \
+		grep -E '^(FIGURE|BENCH)' $(READ_PORT_BENCH)/run$$seed.log; \
+		grep -qx 'BENCH PASS' $(READ_PORT_BENCH)/run$$seed.log && ! grep -q 'BENCH FAIL' $(READ_PORT_BENCH)/run$$seed.log || exit 1; done
 
 test: model-test read-port-bench
 
