@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(CONSTRAINTS)
 REPORTS := $(BUILD)/reports
 
-.PHONY: all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
+.PHONY: picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
 .DELETE_ON_ERROR:
 
 all: place check-place
@@ -141,7 +141,7 @@ test: model-test read-port-bench
 # Sign-off of the sources and the top-level testbench
 SIGNOFF_CONFIG := signoff/chiffchaff.toml
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
 
 # Constraints and taps of the placed design
 early: $(PLACED)
@@ -151,5 +151,22 @@ early: $(PLACED)
 model:
 	bash model/run_models.sh
 
-# Everything that a landing must pass
-ci: test bench place check-place equiv early
+# Everything that a landing must pass, step by step, with a count at the end
+CI_STEPS := test bench place check-place equiv early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== make $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "make $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Layout picture for the README (OpenROAD's image, reduced by ImageMagick)
+PICTURE_DEF ?= $(BUILD)/detail_place/$(TOP).def
+picture:
+	@mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=build/picture/full.png \
+		openroad -exit -no_splash flow/picture.tcl > build/picture/picture.log 2>&1
+	convert build/picture/full.png -resize 480x -colors 16 runs/placed.png

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with 5% OCV and the specification's
+uncertainty; hold is at FF. Area is the standard-cell area without macros. A dash means the stage did
+not produce the figure.
+
+==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
+Run         Commit    Stage reached     Mode       WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
+synth-1     7f81538   synthesis         func       -         -         -         -         -      8,445
+place-1     7f81538   detailed place    func       0 (+60)   0         -         9         -      -
+place-1     7f81538   detailed place    shift      0 (+122)  0         -         9         -      -
+bench-1     7f81538   bench             -          -         -         -         -         -      -
+==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
+
+The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.
+
+Records: synth-1, place-1, bench-1 (one file each in this folder).
