@@ -373,7 +373,9 @@ module csc_miss_queue (
   logic [15:0] retire;
   logic [15:0] guarded;
 
-  assign guarded = line_match | (q3_valid ? (q3_target | q3_primary) : 16'd0);
+  // A Q2 request that found its line through the miss in Q4 had no compare hit,
+  // because that entry was written after its Q1, so the head is kept as well.
+  assign guarded = line_match | (from_4 ? after4_primary : 16'd0) | (q3_valid ? (q3_target | q3_primary) : 16'd0);
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin
