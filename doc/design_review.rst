@@ -3,8 +3,14 @@ Chiffchaff-CSC design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and who
 worked concrete cases through it. Rows R1 to R13 are that review's findings. The architecture that came out of
-it was reviewed again in the same way, which gave rows S1 to S6. The fixes are part of the specification and the
-interface specification. Runs named ``+test=...`` are runs of the top-level testbench.
+it was reviewed again in the same way, which gave rows S1 to S6. Row T1 was found by the testbench and rows M1 to
+M3 by the protocol models. The fixes are part of the specification and the interface specification. Runs named
+``+test=...`` are runs of the top-level testbench.
+
+The RTL changed the architecture in two ways after the second review: the installing line's fill buffer and
+miss entries take the place of a separate install buffer, and the tag compare moved to Q1 so that a hit gives
+back its reservations early. Both are described in the specification, sections Pipeline and Install and victim
+choice. They have not yet had a review of their own, and the pipeline model has not been run with them.
 
 Plan review
 -----------
@@ -37,9 +43,10 @@ Plan review
        joined a line after its entries were applied waited for a fill that never came, and 16 stuck entries
        stopped the block. Fills could also arrive faster than installs with nowhere to hold a line.
      - serious
-     - Two fill buffers per port, reserved with each fill request, and one install buffer that holds the line's
+     - Two fill buffers per port, reserved with each fill request, and an install buffer that holds the line's
        current value from fill to valid. Requests to the line read or fold there, and install words use cycles
-       in which Q4 does not write that bank.
+       in which Q4 does not write that bank. As built, the line's fill buffer and its miss entries' parities
+       form the install buffer.
      - ``+test=collide``, ``+test=random +seed=1``, ``+test=random +seed=2``
    * - R4
      - Streaming reads took one miss entry per request and stopped acceptance for eight cycles per install,
@@ -133,7 +140,7 @@ Second review
        valid with the old word, and the update was lost.
      - serious
      - Such an update marks the word for rewriting, and the line becomes valid only when no word is marked and
-       no request bound for the install buffer is in Q1 to Q4.
+       no request of the line is still in Q2 or Q3 on its way to read or fold the line's entries.
      - ``+test=collide``
    * - S3
      - A fill was sent on a port whose subchannel does not hold the check line, so it could not be read there,
@@ -160,12 +167,73 @@ Second review
      - With two fill buffers per port, streaming misses at 50 cycles of read latency reach only about 410
        requests per kcycle on one port.
      - moderate
-     - None yet. The rate target applies to hits, and the streaming-miss figure is measured and listed as open.
+     - None yet. The rate target applies to hits. The testbench measures 210 requests per kcycle at 50 cycles of
+       read latency, below the estimate, and the case stays open.
      - ``+test=stream_miss``
+
+Testbench findings
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Every request reserves one fill buffer of its port and one fill credit until the pipeline knows that it
+       hits, and ``req_ready`` keeps one unit for the next request. A stream of hits on one port's lines is
+       therefore accepted at about 590 per kcycle, against 1000 when the ports alternate. The specification's
+       rate of 1000 requests per kcycle is met in the workload run, which keeps both ports busy.
+     - moderate
+     - Open. The options are four fill buffers per port or a shared pool of four, each with more fill credits.
+     - ``+test=workload`` for both ports. The one-port figure was measured with the workload run changed to
+       send every request on port A, which is not yet one of the bench's runs.
 
 Protocol model findings
 -----------------------
 
-**To be completed.** This section will record what the two Murphi models (the messages, and the Q0 to Q5
-pipeline) find once they have run, with each counterexample and the test made from it. No result of either
-model is recorded yet.
+Both models pass with the rules of the specification (section Protocol models gives their sizes, what they leave
+out and their run times). Each row is a rule that was first written down and failed in a model, and each is
+written out step by step in Counterexamples from the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - An update misses and sends its fill, and a port reset leaves the entry waiting to resend it. A lookup of
+       the line accepted after the reset joins the waiting entry and sends no fill. The scheduler has no fill
+       of the port to read first, so it reads the lookup's data, which reaches the merge before the fill has
+       even been requested (message model, 7 steps).
+     - serious
+     - ``req_ready`` stays 0 from the cycle in which the core sees the port leave reset until every resend has
+       left. A resend takes its credit and buffer only while ``req_ready`` is 0, and waits for a running
+       install.
+     - The protocol model (``make model``). The directed bench case is still to come.
+   * - M2
+     - The scheduler keeps a fill request across port resets. Each reset bumps the entry's generation, and after
+       as many resets as there are generations the old fill matches the entry again, which another line has
+       taken meanwhile, so it is installed as that line (message model, 11 steps, with a 1-bit generation).
+     - serious
+     - The scheduler discards every fill request of the port that it has not issued when it resets the port.
+       With that rule the model passes with one generation bit.
+     - The protocol model (``make model``). The directed bench case is still to come.
+   * - M3
+     - A lookup misses and allocates its line's entry in Q3, and an update of the line one cycle behind finds
+       the line missing. The core then sees a port reset, which frees the entry because it holds no update yet,
+       and the update folds into a free entry in the next cycle, so its parity is lost or lands in another
+       line's entry (pipeline model, 6 cycles).
+     - serious
+     - A port reset leaves an entry in place while a request that has found its line missing is still in Q2 or
+       Q3, whether it found the entry itself or only the older miss in Q3 or Q4 that is writing it. The update
+       then folds into a live entry, and the line sends its fill again after the reset.
+     - The protocol model (``make model``). The directed bench case is still to come.

@@ -316,11 +316,28 @@ Update               One miss entry, one fill credit, one fill buffer of port ``
                      write-through queue entry
 ===================  ==========================================================================================
 
+A lookup or update that hits gives back its miss entry, fill credit and fill buffer in the cycle after its
+acceptance, so it holds them over its acceptance edge and the next. Every other request gives back what it
+turns out not to need one cycle later, at the end of Q2. A missing line holds one miss entry, which also holds
+its first updated slot, and one more entry for each further slot that an update changes, so a line with *k*
+updated slots holds one entry if *k* is 0 and *k* entries otherwise. Updates to a slot that already has an
+entry take nothing more. A line's entries stay allocated until the line is valid and its write-throughs have
+entered the write-through queue. The reference model counts entries in the same way.
+
 ``req_ready`` is 0 at the edge after an acceptance that left any of these resources at zero, because the next
-request could need it. It is also 0 while a configuration write or status read waits, for one cycle in which
-an install writes a tag (the tag macro has one port), during a core reset and its release, and while fills of
-a port that has left reset wait to be resent (see Resets). A request that is offered while ``req_ready`` is 0
-is not lost, it simply waits at the pins.
+request could need it. It is also 0:
+
+* while a configuration write or status read waits
+* for one cycle in which an install writes a tag (the tag macro has one port)
+* during a core reset and its release
+* while fills of a port that has left reset wait to be resent (see Resets)
+* when a line's install is ready to finish but new requests to the line keep arriving, after 31 such cycles,
+  until the line is valid
+
+A request that is offered while ``req_ready`` is 0 is not lost, it simply waits at the pins. Because each
+request holds a fill buffer of its port until the block knows that it hits, a stream of requests for one port's
+lines is accepted at well under one per cycle even when all of them hit, while a stream that alternates the
+ports is accepted at one per cycle (the specification, section Rate and sizes).
 
 Fills
 -----
@@ -343,18 +360,19 @@ counted as stale. It never changes the cache.
 
 When a fill is taken, the block installs the line: the check line XOR the parities folded into its entries is
 written into a way of its set, and the tag becomes valid. From the fill's arrival until the line is valid,
-requests to the line read and fold into the install buffer. Each slot that was updated while the line was
-missing or being installed then sends one write-through, which carries the slot's value after every one of
-those updates.
+requests to the line are served from the fill line and the parities folded so far. Each slot that was updated
+while the line was missing or being installed then sends one write-through, which carries the slot's value
+after every one of those updates and enters the write-through queue ahead of any later write-through of the
+line.
 
-Pending lookups. A lookup whose line is missing stores the parity folded into its slot so far (zero if none).
-When its data line arrives, its check word is the fill line's slot XOR that stored parity, taken from its own
-port's fill buffer. The data line of such a lookup always arrives after its fill (see Scheduler obligations).
+Pending lookups. A lookup whose line is missing or being installed stores the parity folded into its slot so
+far (zero if none). When its data line arrives, its check word is the fill line's slot XOR that stored parity,
+taken from its own port's fill buffer. The data line of such a lookup always arrives after its fill (see Scheduler obligations).
 
 Victim choice. The way is chosen when the line is installed. An invalid way is taken first (the lowest
 numbered). Otherwise the way named by the set's pseudo-LRU bits is taken. A way is not eligible while its line
-has a write-through in Q4, in Q5 or in the write-through queue, or while a lookup or update in Q2 or Q3 has hit
-it. When the pseudo-LRU way is not eligible, the lowest-numbered eligible way is taken, and with no eligible
+has a write-through in Q4, in Q5 or in the write-through queue, or while a lookup or update in Q1, Q2 or Q3 has
+hit it. When the pseudo-LRU way is not eligible, the lowest-numbered eligible way is taken, and with no eligible
 way the install waits. Which way is evicted, and so whether a later request hits, depends on timing. A
 testbench checks the contents of every answer and write-through, and predicts hits and misses only where a set
 holds no more than four lines.
@@ -422,12 +440,13 @@ Update, then lookup of the same word at the next edge      The lookup sees the u
 Lookup, then update of the same word at the next edge      The lookup sees the old value.
 Requests to a line whose fill is in flight                 No new fill. Updates fold into the line's entry for their slot,
                                                            and lookups wait for the fill with the parity folded so far.
-Requests to a line being installed                         Served from the install buffer. Lookups get the current word
-                                                           at once, and updates fold there and share the slot's
-                                                           write-through sent when the line becomes valid.
+Requests to a line being installed                         Served from the fill line and the folded parities. Lookups
+                                                           get the word as of their acceptance, and updates fold and
+                                                           share the slot's write-through sent when the line becomes
+                                                           valid.
 Update to a word of the install buffer already written     The word is written again. The line becomes valid only when
 to the bank                                                no word waits for a rewrite.
-Install into a set with a recent hit                       The ways hit in Q2 or Q3 and those with a write-through in
+Install into a set with a recent hit                       The ways hit in Q1 to Q3 and those with a write-through in
                                                            Q4, Q5 or the queue are not evicted. The install waits if
                                                            every way is excluded.
 Lookup for a port whose line is missing                    The fill goes on that port, since a line's port is addr[10].
@@ -462,7 +481,7 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``core_rst_n`` clears everything on ``core_clk``: the pipeline, the cache (every line invalid, pseudo-LRU bits
-cleared), the miss queue with its generations, the fill and install buffers, both check queues, the
+cleared), the miss queue with its generations, the fill buffers and any install, both check queues, the
 write-through queue, ``check_base`` (to 0) and the counters. It holds both read ports in reset through their
 synchronizers, so both FIFOs and line registers are emptied. ``req_ready``, ``dec_valid``, ``fill_valid`` and
 ``wt_valid`` are 0 during the reset, and the credits return to ``FILL_CREDITS`` and ``WT_CREDITS``. Write-throughs
@@ -485,21 +504,24 @@ installed and the write-through queue are not affected, and neither are updates:
 port A line during the reset folds into an entry whose fill is sent after the reset.
 
 From the cycle in which the core sees the port leave reset until every such fill has been sent, ``req_ready`` is
-0. A resent fill leaves when a fill credit and a free fill buffer of the port exist and no fixed-latency fill is
-due in that cycle, and it carries the entry's new generation.
+0. A resent fill leaves when a fill credit and a free fill buffer of the port exist, no fixed-latency fill is
+due in that cycle and no install is running, and it carries the entry's new generation.
 
 Lookups for port A and the reset pin:
 
 ======================================================  ================================================================
 Lookup accepted                                         Outcome
 ======================================================  ================================================================
-Before ``rclk_a_rst_n`` falls                           Answered if its data line arrives before the fall, otherwise its
-                                                        entry is flushed and counted
+Before ``rclk_a_rst_n`` falls                           Answered if its data line's second beat is sampled 8 or more
+                                                        core cycles before the fall. A line sampled later, up to the
+                                                        fall, may or may not reach the decoder. A lookup whose line
+                                                        does not leave, or has not arrived by the fall, has its entry
+                                                        flushed and counted
 Within 8 core cycles after the pin falls                Dropped or flushed, counted once either way
 While the pin is low                                    Dropped and counted
 At the first ``core_clk`` edge after the pin rises      Dropped and counted
-From 8 core cycles after the pin rises                  Served
-Between those two                                       Dropped and counted, or served
+At the 2nd to the 8th ``core_clk`` edge after it        Dropped and counted, or served
+From the 9th ``core_clk`` edge after the pin rises      Served
 ======================================================  ================================================================
 
 On the rclk side, a beat sampled at the first rising ``rclk_a`` edge at which the pin (and ``core_rst_n``) is

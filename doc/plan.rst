@@ -22,12 +22,12 @@ The code's conventions and a worked example are in the interface specification, 
 hardware the parity of a delta is a fixed linear map from 512 delta bits to 32 check bits. We build it as an
 XOR tree in ``csc_gf_parity``, in which each check bit draws on between 238 and 268 delta bits (about half).
 
-The tree is cut into two levels. In Q1 each byte is masked and each group of eight bytes (64 bits) is reduced
-to a 32-bit partial parity, so every partial bit is an XOR of about 32 inputs. The 256 partial bits are
-registered, and in Q2 each check bit is the XOR of its eight partials. The eight group slices sit under their
-64 delta pins on the north edge, so the wide input never travels far, and only 256 registered bits leave the
-slices. The matrix is generated from the code by the reference model (``rs.parity_matrix``), and the RTL is
-checked against the model's vectors in ``tests/cases/rs_vectors.txt``.
+The tree is cut into two levels. In Q0 each byte of the request register is masked and each group of eight bytes
+(64 bits) is reduced to a 32-bit partial parity, so every partial bit is an XOR of about 32 inputs. The 256
+partial bits are registered, and in Q1 each check bit is the XOR of its eight partials, registered for Q2. The
+eight group slices sit under their 64 delta pins on the north edge, so the wide input never travels far, and only
+256 registered bits leave the slices. The matrix is generated from the code by the reference model
+(``rs.parity_matrix``), and the RTL is checked against the model's vectors in ``tests/cases/rs_vectors.txt``.
 
 Address map
 -----------
@@ -50,16 +50,25 @@ is reserved at acceptance, so nothing after Q0 stalls.
 =====  =========================================================================================================
 Stage  Work
 =====  =========================================================================================================
-Q0     Request register at the north pins, op decode, drop checks (port, tag bit 7, port state)
-Q1     Tag macro read of all four ways, byte mask and first XOR level of the parity in eight 64-bit groups,
-       address compare against the miss queue
-Q2     Tag compare and hit way, pseudo-LRU update, miss-queue compare completed with the misses in Q2 and Q3,
-       second XOR level to the 32-bit parity, release of reservations that are not needed
-Q3     Bank read address and parity broadcast to the sixteen update slices, miss-entry allocation or fold,
-       install-buffer read or fold, fill request into its output register
+Q0     Request register at the north pins, op decode, drop checks (port, tag bit 7, port state), tag macro
+       read of all four ways at the request's set, byte mask and first XOR level of the parity
+Q1     Tag compare at the end of the cycle, with the return of a hit's miss entry, fill credit and fill buffer,
+       second XOR level to the 32-bit parity, address compare against the miss queue and the requests in Q2
+       and Q3
+Q2     Hit way, pseudo-LRU update, the line's miss state taken from the youngest older request to it,
+       release of the reservations that a request which does not hit will not use
+Q3     Bank read address and parity broadcast to the sixteen update slices, miss-entry allocation or fold
+       (also for a line being installed), fill request into its output register
 Q4     Bank read data, forwarding, XOR and half-word mask merge in the update slice, bank write at the end of Q4
 Q5     Check word into the port's check queue, write-through into its queue
 =====  =========================================================================================================
+
+A hit is known in Q1 because the tag macros are addressed from the request register and return the four tags
+early in Q1. The valid bits that go with the compare are those that the set will have after the edge, so an
+install that sets or clears a valid bit in the same cycle is seen. A hit found in Q1 always stands in Q2,
+because the victim choice never takes a way that Q1 has hit (see Install and victim choice). The hit can
+therefore give back what it reserved at the end of Q1 rather than Q2, which matters for the rate (see Rate and
+sizes).
 
 The fill request of a missing request is formed in Q3, loaded into its output register at edge *k* + 4 and
 sampled by the scheduler at edge *k* + 5, which sets ``FILL_LATENCY`` to 5.
@@ -97,7 +106,8 @@ Units
      - 16 entries (line, slot, folded parity, fill state, generation), fill requests and credits
      - 1,400 flops
    * - ``csc_fill_unit``
-     - Two 512-bit fill buffers per read port, one install buffer, install sequencer
+     - Two 512-bit fill buffers per read port, install sequencer (the installing line's fill buffer serves as
+       the install buffer)
      - 2,600 flops
    * - ``csc_bank_array``
      - Sixteen symbol banks, each with its update slice (forward register, XOR, mask), lookup read mux
@@ -126,38 +136,62 @@ on ``core_clk``), ``csc_tag_ram`` (fakeram7_64x28), ``csc_clock_gate`` (the kit'
 ``csc_sync`` and ``csc_reset_sync``. The kit has no usable behavioural model of either macro, so we wrote both
 for the testbench.
 
-The plan is 49,000 cells. ``ELASTIC_DEPTH`` moves the size by about 1,100 cells a step. It is planned at 5 and
-accepted from 4 to 7 with the rate unchanged, and after the first synthesis it is set to the value that comes
-nearest 49,000.
+The plan is 49,000 cells. ``ELASTIC_DEPTH`` is accepted from 4 to 7 with the rate unchanged, and it is set to
+the value whose first synthesis comes nearest 49,000. That synthesis gave 48,620 cells at depth 4, 49,079 at 5
+and 50,804 at 7, so a step moves about 700 cells rather than the 1,100 first estimated, and the depth stays at
+5 (the first synthesis run). By unit, the bank array, the miss queue and the tag array came out above the
+table's estimates and the parity tree well below.
 
 Misses, fills and ordering
 --------------------------
 
 What the pins see of misses and fills is in the interface specification, sections Fills and Ordering where
 requests meet. Inside, a line is in one of four states: absent, missing (it has miss entries and possibly a fill
-in flight), installing (it is in the install buffer) and valid (it holds a way).
+in flight), installing (its fill has arrived and is being copied into a way) and valid (it holds a way).
+
+Reservations. ``req_ready`` is one register bit, computed a cycle ahead from counters of what is still
+unreserved. It is 1 only if, after the request that may be accepted now, every resource still has one unit for
+the next request, so nothing after Q0 ever waits for a resource. A hit returns its miss entry, fill credit and
+fill buffer late in Q1, and a request that does not hit returns what it will not use at the end of Q2. What
+this costs in rate is worked out in Rate and sizes.
 
 Miss entries. The first request that misses a line takes the line's head entry, whose index and generation
-form the fill tag. An update to a missing line folds its parity into the line's entry for its slot, and takes a
-new entry only for a slot that no entry of the line holds yet, so same-slot updates cost nothing more. A lookup
-to a missing line takes no entry. It stores the slot's current folded parity and the index of the line's fill
-buffer in its check-queue entry and waits there. Entries that hold an update each keep a write-through queue
-entry reserved until the install, which bounds them at eight.
+form the fill tag. If that request is an update, the head entry also holds its slot and folded parity. An
+update to a missing line folds its parity into the line's entry for its slot. If no entry holds that slot, the
+update takes a bare head entry (one whose first miss was a lookup) for it, and otherwise a new entry, so a
+missing line with *k* updated slots holds one entry if *k* is 0 and *k* entries otherwise, and same-slot updates
+cost nothing more. A lookup to a missing line takes no entry. It stores the slot's current folded parity and
+the index of the line's fill buffer in its check-queue entry and waits there. An update that holds a slot keeps
+its write-through queue reservation until its write-through has left, which bounds such entries at eight.
 
-One fill per line. The compare against the miss queue starts in Q1 and, in Q2, also sees the misses that are
-in Q2 and Q3 of the same cycle, so a request that follows a miss by one or two cycles finds the line missing
-even though the miss has not yet allocated its entry. A line therefore never has two head entries, two fills
-or two ways.
+One fill per line. Q1 compares the request with every entry and with the requests in Q2 and Q3, and Q2 takes
+the line's state from the youngest older request to the same line. A request that follows a miss by one or
+two cycles therefore finds the line missing, and the same entry, even though the miss has not yet written it.
+A line never has two head entries, two fills or two ways.
 
 Pending lookups. When a pending lookup's data line reaches the merge, its check word is the fill line's slot
 XOR the stored parity, read from its own port's fill buffer. The scheduler reads a lookup's data no earlier than
 ``FILL_LATENCY`` + 1 cycles after acceptance and behind every fill it has received by then on that port, and
 each port returns in order, so the fill is always in the buffer first. Because a line's port is addr[10], the
-fill and every lookup waiting for it share one port.
+fill and every lookup waiting for it share one port. A lookup of a line that is being installed takes the same
+path, with the fill already in its buffer.
 
-Generations. Each entry has a 3-bit generation, carried in its fill tag. A port reset increments the generation
-of every entry of that port's lines that waits for a fill, so a fill that was in flight no longer matches and is
-dropped when it arrives. An entry is held until its own fill has been retired in this way or installed.
+Generations. Each entry has a 3-bit generation, carried in its fill tag. A port reset increments the generation of
+every entry of that port's lines that waits for a fill, so a fill that was in flight no longer matches and is
+dropped when it arrives. An entry is held until its own fill has been retired in this way or installed. The
+generation alone would not be enough if the scheduler kept fill requests across port resets, because after eight
+resets an old fill would match a reused entry again and be installed as another line. The scheduler therefore
+discards the port's fill requests that it has not issued when it resets the port (the interface specification,
+section Scheduler and PHY obligations). The message model found this case with a 1-bit generation, and under the
+discard rule it passes with one bit.
+
+Port resets and entries. A port reset frees the entries of its lines that hold no update and marks those that
+hold one to send their fill again. It does so only when no request that has already found the line missing is
+still in Q2 or Q3, because such a request may be an update about to fold into the entry. Without this rule the
+pipeline model found an update one cycle behind the line's first lookup folding into an entry that the reset
+had just freed, so its parity was lost. With it, the update folds into a live entry and the line is resent. A
+port reset leaves a line that is already installing alone. A lookup for a port in reset is dropped in Q0 and
+takes no entry, and an update that misses on such a line takes an entry that waits to be resent.
 
 Configuration. A configuration write or status read stops acceptance behind it and waits until Q1 to Q5, the
 miss queue, the write-through queue and both check queues are empty and no install is in progress. The write
@@ -168,25 +202,37 @@ from filling after the invalidation.
 Install and victim choice
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Fills arrive in their port's fill buffer. The install sequencer takes one line at a time into the install buffer,
-in the order of arrival, and from then on the line is installing. The install buffer starts as the fill XOR the
-parities folded into the line's entries, which are freed, and every request to the line reads or folds there.
+Fills arrive in their port's fill buffer. The install sequencer takes one filled line at a time, and from then on
+the line is installing. There is no separate install register. The line's fill buffer, together with the parities
+folded into its miss entries, serves as the install buffer, and the current value of a word is the fill word XOR
+the folded parities of its two slots. Requests to the installing line keep using the miss-queue path while it
+lasts. An update folds into its slot's entry (taking a new entry for a new slot), and a lookup takes the pending
+path of the previous section, so its check word is the fill word XOR its stored parity.
 
-The victim is chosen at the install, never earlier, so a missing line holds no way. An invalid way is taken
-first. A way is not eligible while its line has a write-through in Q4, Q5 or the write-through queue, which
-keeps a line from missing while its own write-through waits and so keeps every fill from overtaking a
-write-through of its line. A way is also not eligible while a lookup or update in Q2 or Q3 has hit it, including
-the Q2 result of the choosing cycle, because that request will read or write the way's bank words in Q4. Among
-eligible valid ways the pseudo-LRU way is taken, else the lowest-numbered eligible way. With no eligible way the
-install waits and the line stays in the install buffer, which serves its requests meanwhile.
+The victim is chosen after the install starts, never earlier, so a missing line holds no way. An invalid way is
+taken first. A way is not eligible while its line has a write-through in Q4, Q5 or the write-through queue,
+which keeps a line from missing while its own write-through waits and so keeps every fill from overtaking a
+write-through of its line. A way is also not eligible while a lookup or update in Q1, Q2 or Q3 has hit it,
+including the Q1 compare of the choosing cycle, because that request will read or write the way's bank words
+in Q4 and, for a Q1 hit, has already given back its reservations. Among eligible valid ways the pseudo-LRU way
+is taken, else the lowest-numbered eligible way. The victim's valid bit is cleared in the cycle in which it is
+chosen. With no eligible way the install waits, and the fill buffer and the entries keep serving the line
+meanwhile.
 
-The install writes the tag and valid bit in a cycle in which the request port has inserted a bubble
-(``req_ready`` low for one cycle), because the tag macro has a single port and Q1 reads it whenever a request is in Q1.
-The eight words go into the bank in cycles in which Q4 does not write that bank, so an install never delays a
-request. An update that folds into a word that has already been copied to the bank marks the word for rewriting.
-The line becomes valid only when no word is marked and no request bound for the install buffer is in Q1 to Q4.
-The write-throughs of the line's updated slots then enter the write-through queue, one per slot, and the fill
-buffer is released once the last lookup that needs it has left the merge.
+The tag is written in a cycle in which no request is in Q0, because the tag macro has a single port and Q0 reads
+it whenever it holds a request. The request port makes that cycle by holding ``req_ready`` low for one cycle. Once
+the victim is chosen, the eight words are copied into the bank one per cycle, each as the fill word XOR the folded
+parities, in cycles in which Q4 does not write that bank, so an install never delays a request. An update that
+folds into a word that has already been copied marks the word, and the word is copied again. The line becomes
+valid once every word is copied, no word is marked and no request of the line is in Q2 or Q3. If requests to the
+line keep arriving so that one is always in Q2 or Q3, acceptance stops after 31 such cycles until the line is
+valid, because otherwise a stream of requests to one line could hold its entries and fill buffer for good.
+
+In the cycle in which the line becomes valid, the write-through queue reserves one entry for each updated slot
+of the line, behind the write-through that Q5 pushes in that cycle and ahead of any later write-through of the
+line. The slots' values fill those entries over the next cycles. The line's miss entries stay allocated until
+its write-throughs are queued, so that no other line can take them meanwhile, and the fill buffer is released
+once the last lookup that reads it has left the merge.
 
 Read path
 ---------
@@ -290,10 +336,15 @@ Together. The core reset contains the port resets, so asserting or releasing a p
 changes nothing. A port whose pin stays low past the core reset leaves reset later on its own.
 
 After a port reset, lines with waiting updates send their fills again on the same port, and acceptance stays
-stopped until every one of them has been sent. Stopping acceptance is simpler than letting a new lookup race a
-resend, and a port reset is rare. The scheduler holds the reset until every read that it issued earlier on the
-port has completed at the PHY, and discards every read of the port that it had not issued, so no data line from
-before the reset can return after it.
+stopped from the cycle in which the core sees the port leave reset until every one of them has been sent. A resend
+takes its fill credit and fill buffer only in a cycle in which ``req_ready`` is 0, so no acceptance competes with
+it, and it waits while an install is running, because it reads its line through the same port of the miss queue as
+the install. Stopping acceptance is needed, not only simpler, because the message model showed that a lookup
+accepted after the reset joins the waiting entry, sends no fill of its own, and has its data read before any fill
+of the line has been requested, so its check word is lost. A port reset is rare, so the lost cycles do not matter.
+The scheduler holds the reset until every read that it issued earlier on the port has completed at the PHY, and
+discards every read of the port that it had not issued, fills included, so no data line or fill from before the
+reset can return after it.
 
 Modes
 -----
@@ -335,16 +386,21 @@ both read ports return lines back to back) is planned at 1,000 requests and 1,00
 miss costs one accepted request for the tag bubble of its install. Streaming reads that miss once per check line
 then reach about 940 requests per kcycle while the fill buffers keep up. With two fill buffers per port and
 about 50 cycles of read latency, a buffer is held from its fill request to the data of the check line's
-sixteenth lookup, about 16 + 50 + 12 = 78 cycles, so one port's streaming misses reach only about
-2 x 16 / 78, or 410 requests per kcycle. That figure is open. The rate target applies to hits, and the
-streaming-miss rate is measured by its own bench run.
+sixteenth lookup, about 16 + 50 + 12 = 78 cycles, so one port's streaming misses were estimated at
+2 x 16 / 78, or 410 requests per kcycle. The testbench's streaming-miss run (``+test=stream_miss``) measures
+210 requests per kcycle at 50 cycles of read latency. That figure is open. The rate target applies to hits.
 
-Reservations. A request's reservations are released by its Q2 result, so each request holds them over three
-acceptance edges (*k*, *k* + 1 and *k* + 2). One request per cycle therefore needs three free units of every
-reserved resource. The check queues (32), the miss queue (16) and the write-through queue (8) have that easily,
-and the fill credits have it while at most one fill is outstanding. Two fill buffers per port do not, so a run of
-three or more consecutive requests for one port's lines loses a cycle in every three. A workload that alternates
-the ports stays within the limit. This is open alongside the streaming-miss figure.
+Reservations. A hit holds its reservations over two acceptance edges (*k* and *k* + 1), and a request that
+does not hit holds what it may use into Q2. Because ``req_ready`` also keeps one unit of every resource for the
+next request, one request per cycle on one port's lines needs three fill buffers of that port. The check queues
+(32), the miss queue (16) and the write-through queue (8) have that easily. With two fill buffers per port the
+block takes two requests for one port's lines and then holds ``req_ready`` low for one or two cycles. A stream
+of hits on one port was measured at about 590 requests per kcycle, with the testbench's workload run changed to
+send every request on port A (that variant is not one of the committed runs), against 1,000 when the ports
+alternate. The workload figure of 1,000 is met with both ports busy, and the one-port rate is open. The
+fixes are four fill buffers per port or a shared pool of four, together with more fill credits. With the
+release at the end of Q2, as the pipeline model has it, the same two streams would reach only 500 and 750
+requests per kcycle.
 
 ================================  ======  ======================================================================
 Size                              Value   Derivation
@@ -372,7 +428,9 @@ with scan flops. At 53% utilization of the core area, counting cells and macros,
 (9,000 + 4,845) / 0.53 = 26,100 um2, and at 1.25:1 that is about 180 x 145 um. At RTL freeze the outline is
 derived again from the area of the placed design with its scan flops, never from the synthesized area, because
 the swap to scan flops after the floorplan adds 0.073 um2 per flop (about 1,200 um2 for about 16,000 flops),
-which would raise the utilization from 53% to about 58%.
+which would raise the utilization from 53% to about 58%. The first placement of the full netlist, with scan
+flops, port buffers and taps, filled 64% of the first outline, so the floorplan now uses 197.0 x 157.4 um,
+which places at 52.3% (the first placement run).
 
 Pins and edges
 ~~~~~~~~~~~~~~
@@ -388,18 +446,21 @@ East         Decoder                                                            
 West         Resets and test                                                       45
 ===========  ====================================================================  ======  ==================
 
-North and south pins use the vertical layers M5 and M7, at two M5 tracks (96 nm) per pin, and east and west
-pins the horizontal M4 and M6.
+North and south pins are placed on M5, sized at two M5 tracks (96 nm) per pin, and east and west pins on M4.
+Each interface keeps to its own span of its edge with its bits in order, and each request byte sits beside its
+mask bit, because the parity slice under them reads both.
 
 Macro field
 ~~~~~~~~~~~
 
-The sixteen banks fill the middle of the block in two rows of four facing pairs. The pins of a fakeregfile are
-on its west edge, so the east bank of each pair is mirrored and both banks' pins face a shared channel of about
-10 um, which holds the two banks' update slices. Bank {w, s[1:0]} is placed in the north row for ways 0 and 1
-and the south row for ways 2 and 3, in pair s[1:0] from west to east, with the lower way on the west side of the
-channel. The field is then about 8 x 8.36 + 4 x 10 = 107 um wide and 2 x 33.6 plus a 10 um aisle, about 77 um
-tall. The parity and address broadcast enters the field from the north through the aisle and the channels.
+The sixteen banks fill the middle of the block in two rows of four facing pairs. The pins of a fakeregfile are on
+its west edge, so the west bank of each pair is mirrored and both banks' pins face a shared channel of 18 um,
+which holds the two banks' update slices. The banks are placed in order of their number {w, s[1:0]}, banks 0 to 7
+(ways 0 and 1) in the north row and banks 8 to 15 (ways 2 and 3) in the south row, two consecutive banks to a
+pair, so a pair holds two sets of one way. With 1 um between pairs the field is 4 x (2 x 8.36 + 18) + 3 x 1 = 142
+um wide and 2 x 33.6 plus an 8 um aisle, about 75 um tall. It starts 26 um from the core's west edge, which leaves
+the band for the write-data bus, and 38 um below the core's north edge, which leaves the north band. The parity
+and address broadcast enters the field from the north through the aisle and the channels.
 
 Bands
 ~~~~~
@@ -438,16 +499,83 @@ write-through, fill request and status reply at the transaction level, and its t
 answers, the address map and random traffic with port resets against a model of the scheduler. It writes the
 vectors in ``tests/cases``. The top-level testbench is written from the interface specification and runs the
 workload, random traffic, collisions, full queues, each reset, tag mismatch, configuration, latency and
-streaming misses. A separate read-port testbench runs the FIFO at ``ELASTIC_DEPTH`` 4 and 7. The ordering rules
-are model-checked in two Murphi models (the messages, and the Q0 to Q5 pipeline with its tables and bypasses).
-The design review records which run covers each finding.
+streaming misses. A separate read-port testbench runs the FIFO at ``ELASTIC_DEPTH`` 4 and 7. The design review
+records which run covers each finding.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The ordering rules (one fill per line, folded updates, pending lookups, the install, victim choice, write-through
+order and the port resets) are model-checked in two Murphi models, which ``make model`` runs with Rumur outside
+CI. The message model has the scheduler, the block and DRAM exchange lookups, updates, fill requests, fill and
+data returns on two read ports, write-throughs, configuration writes and a read-port reset, and the block handles
+each request in one step, so it checks what the rules promise at the pins. The pipeline model steps Q0 to Q5 cycle
+by cycle with the tag macro and valid bits, the miss queue, the fill and install buffers, one bank with its update
+slice and forward register, the check queues and the write-through queue, and it has only the stalls and bypasses
+that this document states. Both check ownership (in the models a line holds at most one way and at most one miss
+entry, never both), data (every check word that leaves equals the parity of the data as of its lookup's
+acceptance, and every copy is current once traffic stops), order (a pending lookup's fill is in its buffer before
+its data, no fill is issued while a write-through of its line waits, and DRAM ends equal to the cache) and
+deadlock (once the scheduler stops sending, the block can always drain).
+
+Both models use the smallest configuration in which requests meet. Lines 0 and 1 share set 0 and port A, and
+line 2 has set 1 and port B to itself. Each set has one way, so every install evicts the other line of the
+set. A check word is the number of updates applied to its slot modulo 4, which behaves like the parity for
+every fold, forward and merge because the code is linear.
+
+==============================  ===============  ===============  ===============
+Item                            Message model    Pipeline model   Block
+==============================  ===============  ===============  ===============
+Lines, sets, ways per set       3, 2, 1          3, 2, 1          any, 64, 4
+Slots per line                  2                2                16
+Miss entries                    2                2                16
+Fill credits                    2                2                4
+Fill buffers per port           1                2                2
+Check-queue entries per port    2                2                32
+Write-through queue entries     2                2                8
+Generation bits                 1                1                3
+Requests per run                unbounded        3                unbounded
+States                          4,390,160        1,274,846
+Run time on two threads         136 to 152 s     165 to 180 s
+Result                          pass             pass
+==============================  ===============  ===============  ===============
+
+On one thread both models reach the same state counts and pass in about 360 and 370 s.
+
+Three rules that were first written down failed in the models, and the rules above now prevent each of them.
+A fill resent after a port reset could be overtaken by the data of a lookup accepted after the reset (message
+model, 7 steps), which the stop of acceptance during resends prevents (section Resets). A fill request kept by
+the scheduler across port resets could match a reused entry (message model, 11 steps), which the scheduler's
+discard at a port reset prevents (section Misses, fills and ordering). A port reset could free an entry that an
+update in Q3 was about to fold into (pipeline model, 6 cycles), which the rule that a reset leaves such an entry
+alone prevents (the same section). Each is written out as a directed case in Counterexamples from the protocol
+models, and the design review, section Protocol model findings, lists them with their tests.
+
+The models leave out data values (check words are update counts, byte masks are not modelled and a slot is a
+whole bank word), the read side (beats, line joining, the elastic FIFOs, tag mismatches and faulted ports),
+clock crossings and reset lengths (only port A is reset, for at least 3 core cycles, and the core reset and
+status reads are absent), pseudo-LRU, and the block's sizes. The pipeline model accepts at most three requests
+in a run, a port reset counting as one, because each further request costs about 15 times the run time.
+
+The pipeline model follows the timing of the rules as they were first specified, and the RTL differs from it
+in these places. The block compares tags in Q1 and returns a hit's reservations there, where the model does so
+in Q2, and it excludes ways hit in Q1 from the victim choice as well. The block has no separate install
+register, so requests to an installing line fold into its miss entries in Q3 and its lookups read the fill
+buffer at the merge, where the model moves the fill into an install buffer that Q4 reads and folds. The block
+keeps one entry per updated slot where the model keeps one entry per line with a fold for each slot, and it
+holds a line's entries until its write-throughs are queued. The models have not yet been run with the block's
+timing.
 
 Open points
 -----------
 
-* Streaming misses reach about 410 requests per kcycle on one port with two fill buffers per port, against about
-  940 that the pipeline allows.
-* Two fill buffers per port sustain one request per cycle only when no more than two of any three consecutive
-  requests are for one port's lines, even when every request hits.
+* Streaming misses reach 210 requests per kcycle at 50 cycles of read latency on one port with two fill buffers
+  per port (``+test=stream_miss``), against about 940 that the pipeline allows.
+* A stream of requests to one port's lines is accepted at about 590 per kcycle, even when every request hits,
+  because each request holds one of its port's two fill buffers until the pipeline knows that it hits.
+* The pipeline model has not been run with the block's timing of the hit release, the victim exclusion and the
+  install (see Protocol models).
+* The three counterexamples of the protocol models are checked only in the models so far, and their directed
+  bench cases are still to come.
 * Every figure that rests on the macros' typical-only Liberty (the update loop, the broadcast, macro setup and
   clock-to-output) is an estimate until sign-off at SS with an abstract of the macros.
