@@ -81,7 +81,8 @@
       "+test=mismatch",
       "+test=config",
       "+test=latency",
-      "+test=stream_miss"
+      "+test=stream_miss",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -218,7 +218,7 @@ written out step by step in Counterexamples from the protocol models.
      - ``req_ready`` stays 0 from the cycle in which the core sees the port leave reset until every resend has
        left. A resend takes its credit and buffer only while ``req_ready`` is 0, and waits for a running
        install.
-     - The protocol model (``make model``). The directed bench case is still to come.
+     - The protocol model (``make model``) and the directed case in ``+test=model_cases``.
    * - M2
      - The scheduler keeps a fill request across port resets. Each reset bumps the entry's generation, and after
        as many resets as there are generations the old fill matches the entry again, which another line has
@@ -226,7 +226,7 @@ written out step by step in Counterexamples from the protocol models.
      - serious
      - The scheduler discards every fill request of the port that it has not issued when it resets the port.
        With that rule the model passes with one generation bit.
-     - The protocol model (``make model``). The directed bench case is still to come.
+     - The protocol model (``make model``) and the directed case in ``+test=model_cases``.
    * - M3
      - A lookup misses and allocates its line's entry in Q3, and an update of the line one cycle behind finds
        the line missing. The core then sees a port reset, which frees the entry because it holds no update yet,
@@ -236,4 +236,4 @@ written out step by step in Counterexamples from the protocol models.
      - A port reset leaves an entry in place while a request that has found its line missing is still in Q2 or
        Q3, whether it found the entry itself or only the older miss in Q3 or Q4 that is writing it. The update
        then folds into a live entry, and the line sends its fill again after the reset.
-     - The protocol model (``make model``). The directed bench case is still to come.
+     - The protocol model (``make model``) and the directed case in ``+test=model_cases``.

@@ -575,7 +575,8 @@ Open points
   because each request holds one of its port's two fill buffers until the pipeline knows that it hits.
 * The pipeline model has not been run with the block's timing of the hit release, the victim exclusion and the
   install (see Protocol models).
-* The three counterexamples of the protocol models are checked only in the models so far, and their directed
-  bench cases are still to come.
+* The three counterexamples of the protocol models are replayed at full size in ``+test=model_cases``. A
+  narrower form of the first (an update whose Q2 still sees its port in reset just before the port comes up,
+  with the resend then held behind an install) was found by reading the RTL and has not been simulated.
 * Every figure that rests on the macros' typical-only Liberty (the update loop, the broadcast, macro setup and
   clock-to-output) is an estimate until sign-off at SS with an abstract of the macros.

@@ -329,6 +329,18 @@ module chiffchaff_tb;
 
     logic     req_ready_before;
     longint   accepted_at_release;
+    longint   run_limit;
+
+    // Directed cases
+    longint   watch_key;
+    logic [7:0] watch_tags [$];
+    logic     watch_low [$];
+    longint   resend_rise;
+    logic     resend_sent;
+    int       watch_before;
+    logic     tight_accept;
+    int       fill_credit_keep;
+    int       fill_credits_kept;
 
     // Write-data bus history
     logic [575:0] wdb_history [2];
@@ -995,6 +1007,15 @@ module chiffchaff_tb;
       foreach (fills[i]) begin
         if (fills[i].key == fill_key) fail($sformatf("second fill of line %h in flight", fill_key));
         if (fills[i].tag == fill_tag) fail($sformatf("fill tag %h already in flight", fill_tag));
+        else if (fills[i].tag[3:0] == fill_tag[3:0])
+          fail($sformatf("fill of line %h with tag %h names the miss entry of line %h, whose fill %h is in flight",
+                         fill_key, fill_tag, fills[i].key, fills[i].tag));
+      end
+
+      if (fill_key == watch_key) begin
+        watch_tags.push_back(fill_tag);
+        watch_low.push_back(port_low[line_port(fill_key)]);
+        if (resend_rise >= 0 && cycle > resend_rise) resend_sent = 1;
       end
 
       // a fill of a request ahead of a configuration write leaves the invalidated cache as it is
@@ -1311,11 +1332,20 @@ module chiffchaff_tb;
         fail("req_ready high with the write-through queue full and no credit");
     endfunction
 
+    // Reasons for req_ready = 0 that the bench can decide at the pins
+    function void check_ready_reasons();
+      if (tight_accept && req_ready === 1'b1)
+        fail($sformatf("req_ready high after an acceptance that reserved the last fill credit (%0d in use)", fill_out));
+      if (resend_rise >= 0 && !resend_sent && cycle >= resend_rise + PORT_SERVE_EDGE && req_ready === 1'b1)
+        fail($sformatf("req_ready high %0d edges after the port reset ended, before line %h sent its fill again",
+                       cycle - resend_rise, watch_key));
+    endfunction
+
     function void core_edge();
       logic accepted;
 
       cycle++;
-      if (cycle > RUN_LIMIT) abort("watchdog: run limit reached");
+      if (cycle > run_limit) abort("watchdog: run limit reached");
 
       // core reset pin as sampled at this edge
       if (core_rst_n === 1'b0) begin
@@ -1351,11 +1381,14 @@ module chiffchaff_tb;
           check_lateness();
           check_fill();
           check_write_through();
+          check_ready_reasons();
           if (fill_credit === 1'b1) fill_out--;
           if (wt_credit === 1'b1) wt_out--;
           if (req_valid === 1'b1) offered_count++;
+          tight_accept = 0;
           if (req_valid === 1'b1 && req_ready === 1'b1) begin
             accepted = 1;
+            tight_accept = (current.op == OP_LOOKUP || current.op == OP_UPDATE) && fill_out >= FILL_CREDITS - 1;
             accept_request(current);
           end
         end
@@ -1463,6 +1496,11 @@ module chiffchaff_tb;
       wt_pulse = !core_low && !wt_credit_hold && wt_credit_due.size() > 0 && wt_credit_due[0] <= cycle + 1;
       if (fill_pulse) void'(fill_credit_due.pop_front());
       if (wt_pulse) void'(wt_credit_due.pop_front());
+      if (fill_pulse && fill_credit_keep > 0) begin
+        fill_credit_keep--;
+        fill_credits_kept++;
+        fill_pulse = 0;
+      end
       next_fill_credit = fill_pulse;
       next_wt_credit = wt_pulse;
     endfunction
@@ -1568,6 +1606,10 @@ module chiffchaff_tb;
       wt_credit_due.delete();
       fill_out = 0;
       wt_out = 0;
+      fill_credit_keep = 0;
+      fill_credits_kept = 0;
+      tight_accept = 0;
+      resend_rise = -1;
 
       // queued write-throughs are lost, so DRAM is made consistent again as at power-up
       foreach (data_mem[k]) check_mem[k] = check_word(data_mem[k]);
@@ -1872,6 +1914,14 @@ module chiffchaff_tb;
       replies_seen = 0;
       mismatches_seen = 0;
       wdb_edges = 0;
+      run_limit = RUN_LIMIT;
+      watch_key = -1;
+      resend_rise = -1;
+      resend_sent = 0;
+      watch_before = 0;
+      tight_accept = 0;
+      fill_credit_keep = 0;
+      fill_credits_kept = 0;
       hot_key = 0;
       hot_slot = 0;
       traffic_next_port = 0;
@@ -2844,6 +2894,319 @@ module chiffchaff_tb;
              (m.accepted_count - accepted0) * 1000 / (m.offered_count > offered0 ? m.offered_count - offered0 : 1));
   endtask
 
+  // Lines of the protocol models' cases (set 0, port A, slots 0 and 1 of one line)
+  localparam logic [43:0] CASE_X = 44'h000_0001_0000;
+  localparam logic [43:0] CASE_X1 = 44'h000_0001_0040;
+
+  function automatic request_t case_request(input logic [1:0] op, input logic [43:0] addr);
+    request_t request;
+    request = m.blank_request();
+    request.op = op;
+    request.addr = addr;
+    request.port = addr[10];
+    request.mask = 64'h1;
+    request.delta[7:0] = 8'h5a;
+    return request;
+  endfunction
+
+  // Returns the edge at which the accepted count reached count
+  task automatic wait_accepted(input longint count, output longint edge_cycle);
+    int waited;
+    waited = 0;
+    while (m.accepted_count < count && waited < 300) begin
+      @(core_tick);
+      waited++;
+    end
+    if (m.accepted_count < count) m.abort("directed request not accepted in 300 cycles");
+    edge_cycle = m.cycle;
+  endtask
+
+  // Reset pin falling right after the current core edge, at no particular rclk phase
+  task automatic pin_reset(input int p);
+    while (m.phy_busy[p]) @(core_tick);
+    port_rst_n[p] <= 1'b0;
+    m.port_fall(p);
+    rd_valid[p] <= 1'b0;
+    wait_phy(p, RESET_CYCLES + 1);
+    port_rst_n[p] <= 1'b1;
+    m.port_rise(p);
+    if (m.watch_key >= 0) begin
+      m.resend_rise = m.cycle;
+      m.resend_sent = 0;
+      m.watch_before = m.watch_tags.size();
+    end
+  endtask
+
+  task automatic watch_line(input logic [43:0] addr);
+    m.watch_key = m.line_key_of(addr);
+    m.watch_tags.delete();
+    m.watch_low.delete();
+    m.resend_rise = -1;
+    m.resend_sent = 0;
+    m.watch_before = 0;
+  endtask
+
+  // After the pin rose: the watched line must send its fill again, with its entry's next generation
+  task automatic expect_resend(input string what);
+    logic [7:0] old_tag;
+    logic [7:0] new_tag;
+    logic have_old;
+
+    have_old = m.watch_before > 0;
+    if (have_old) old_tag = m.watch_tags[m.watch_before - 1];
+    for (int i = 0; i < 300 && !m.resend_sent; i++) @(core_tick);
+    m.resend_rise = -1;
+    if (!m.resend_sent) begin
+      m.fail($sformatf("%s: line %h sent no fill again after the port reset", what, m.watch_key));
+      return;
+    end
+    new_tag = m.watch_tags[m.watch_before];
+    if (have_old && new_tag !== {1'b1, old_tag[6:4] + 3'd1, old_tag[3:0]})
+      m.fail($sformatf("%s: fill of line %h sent again with tag %h, its fill before the reset had %h", what,
+                       m.watch_key, new_tag, old_tag));
+  endtask
+
+  // Fills that the scheduler received while the port was in reset come back after it
+  task automatic replay_held_fills(input int p);
+    read_t read;
+    for (int i = 0; i < m.watch_tags.size(); i++) begin
+      if (!m.watch_low[i]) continue;
+      read.fill = 1;
+      read.fake = 1;
+      read.tag = m.watch_tags[i];
+      read.data = m.dram_check_line(m.watch_key);
+      read.key = m.watch_key;
+      read.issue = m.cycle;
+      read.ready = m.cycle;
+      m.read_q[p].push_front(read);
+    end
+  endtask
+
+  task automatic release_kept_credits();
+    for (int i = 0; i < m.fill_credits_kept; i++) m.fill_credit_due.push_back(m.cycle + 1 + i);
+    m.fill_credits_kept = 0;
+    m.fill_credit_keep = 0;
+  endtask
+
+  // Empty cache with the same check_base, and a few port B lines cached again
+  task automatic invalidate();
+    m.push(m.make_config(m.check_base));
+    for (int n = 0; n < 8; n++) m.push(m.make_lookup(m.pool[1][n], m.below(16)));
+    wait_quiet(1000, "invalidation");
+  endtask
+
+  // A miss with a second miss to its line or its set one or two cycles behind
+  task automatic near_misses();
+    longint first_key;
+    longint second_key;
+    int p;
+    for (int n = 0; n < 16; n++) begin
+      p = n % 2;
+      first_key = m.fresh_key(1'(p));
+      second_key = n[1] ? first_key : m.make_key(28'(m.random64()), 6'(m.line_set(first_key)));
+      m.push(n[2] ? m.make_update(first_key, m.below(16)) : m.make_lookup(first_key, m.below(16)));
+      if (n[3]) m.push(m.make_bad_lookup(m.fresh_key(1'(1 - p))));
+      m.push(n[0] ? m.make_update(second_key, m.below(16)) : m.make_lookup(second_key, m.below(16)));
+      m.push(m.make_lookup(first_key, m.below(16)));
+      wait_quiet(500, "misses close behind a miss");
+      m.push(m.make_lookup(first_key, m.below(16)));
+      m.push(m.make_update(second_key, m.below(16)));
+      m.push(m.make_lookup(second_key, m.below(16)));
+      wait_quiet(500, "lines after close misses");
+    end
+
+    // four misses back to back, so several entries are free at each allocation
+    m.fill_extra_latency = 20;
+    for (int round = 0; round < 3; round++) begin
+      first_key = m.fresh_key(1'(round % 2));
+      for (int n = 0; n < 4; n++) begin
+        second_key = round == 2 ? m.make_key(28'(m.random64()), 6'(m.line_set(first_key))) : m.fresh_key(1'(n % 2));
+        m.push(m.make_update(second_key, m.below(16)));
+        m.push(m.make_update(second_key, m.below(16)));
+        m.push(m.make_lookup(second_key, m.below(16)));
+      end
+      wait_quiet(1000, "misses on several free entries");
+    end
+    m.fill_extra_latency = 0;
+  endtask
+
+  // Requests to a line in every cycle around its fill's arrival and install
+  task automatic bound_to_install();
+    longint key;
+    int slot;
+    for (int latency = 1; latency <= 8; latency++) begin
+      for (int p = 0; p < 2; p++) begin
+        key = m.fresh_key(1'(p));
+        slot = m.below(16);
+        m.dram_latency[p] = latency;
+        m.push(m.make_lookup(key, slot));
+        for (int n = 0; n < 20; n++) begin
+          case (n % 4)
+            0: m.push(m.make_update(key, slot));
+            1: m.push(m.make_lookup(key, slot));
+            2: m.push(m.make_update(key, slot ^ 1));
+            default: m.push(m.make_lookup(key, m.below(16)));
+          endcase
+        end
+        wait_quiet(600, "requests bound to an install");
+        m.dram_latency[p] = 4;
+      end
+    end
+  endtask
+
+  // Hits and a miss while one fill credit is left
+  task automatic last_fill_credit();
+    m.fill_credit_keep = FILL_CREDITS - 1;
+    for (int n = 0; n < FILL_CREDITS - 1; n++) m.push(m.make_lookup(m.fresh_key(1'(n % 2)), m.below(16)));
+    wait_requests(200, "misses on three credits");
+    wait_core(20);
+    for (int n = 0; n < 24; n++) begin
+      case (n % 3)
+        0: m.push(m.make_lookup(m.pool[n % 2][n], m.below(16)));
+        1: m.push(m.make_update(m.pool[n % 2][n], m.below(16)));
+        default: m.push(m.make_bad_lookup(m.pool[n % 2][n]));
+      endcase
+      if (n == 20) m.push(m.make_lookup(m.fresh_key(1'b0), m.below(16)));
+    end
+    wait_requests(300, "hits on the last fill credit");
+    wait_core(20);
+    release_kept_credits();
+    wait_quiet(600, "last fill credit");
+  endtask
+
+  // Port A resets with lookup misses and update misses in flight, then the same lines again
+  task automatic reset_churn();
+    longint lines [$];
+    longint key;
+    for (int round = 0; round < 10; round++) begin
+      m.fill_extra_latency = 30;
+      for (int n = 0; n < 5; n++) begin
+        key = m.fresh_key(1'b0);
+        if (n < 2) m.push(m.make_lookup(key, m.below(16)));
+        else m.push(m.make_update(key, m.below(16)));
+        lines.push_back(key);
+      end
+      wait_core(8 + round % 4);
+      m.fill_extra_latency = 0;
+      fork
+        pin_reset(0);
+        begin
+          wait_core(10);
+          for (int n = 0; n < 3; n++) begin
+            key = m.fresh_key(1'b0);
+            m.push(m.make_update(key, m.below(16)));
+            lines.push_back(key);
+          end
+        end
+      join
+      for (int n = 0; n < 40; n++) m.push(m.make_update(m.pool[1][n % 8], m.below(16)));
+      for (int n = 0; n < 12; n++) begin
+        key = lines[m.below(lines.size())];
+        m.push(n % 2 == 0 ? m.make_lookup(key, m.below(16)) : m.make_update(key, m.below(16)));
+      end
+      wait_quiet(1500, "after a port reset with misses in flight");
+    end
+  endtask
+
+  // The three counterexamples of the protocol models, close misses, installs and the drop counter
+  task automatic run_model_cases();
+    longint accepted;
+    longint start;
+    request_t request;
+
+    m.run_limit = 100000;
+    m.build_pool(1, 64);
+    warm_up();
+    m.capacity_checks = 1;
+
+    near_misses();
+    bound_to_install();
+    last_fill_credit();
+
+    // Case 1: a resend overtaken by its lookup's data. The update's fill is never issued, the port B misses
+    // keep some credits through the reset, and the port A lookup waits until the fill is sent again
+    for (int held = FILL_CREDITS - 1; held >= 0; held--) begin
+      invalidate();
+      watch_line(CASE_X);
+      m.fill_extra_latency = 200;
+      accepted = m.accepted_count + 1;
+      m.push(case_request(OP_UPDATE, CASE_X));
+      wait_accepted(accepted, start);
+      while (m.cycle < start + 8) @(core_tick);
+      m.fill_extra_latency = 0;
+      fork
+        pin_reset(0);
+        begin
+          while (m.fill_out != 0) @(core_tick);
+          m.fill_credit_keep = held;
+          for (int n = 0; n < FILL_CREDITS - 1; n++) m.push(m.make_lookup(m.fresh_key(1'b1), m.below(16)));
+        end
+      join
+      m.push(case_request(OP_LOOKUP, CASE_X));
+      for (int n = 0; n < 24; n++) m.push(m.make_update(m.pool[1][n % 8], m.below(16)));
+      expect_resend("case 1");
+      release_kept_credits();
+      wait_quiet(1000, "case 1");
+    end
+
+    // Case 2: a fill sent after the pin fell, before the core saw it, is issued after the reset and dropped
+    for (int delay = 1; delay <= 4; delay++) begin
+      invalidate();
+      watch_line(CASE_X);
+      accepted = m.accepted_count + 1;
+      m.push(case_request(OP_UPDATE, CASE_X));
+      wait_accepted(accepted, start);
+      while (m.cycle < start + delay) @(core_tick);
+      pin_reset(0);
+      fork
+        begin
+          wait_core(PHY_QUIET_EDGES);
+          replay_held_fills(0);
+        end
+        expect_resend("case 2");
+      join
+      wait_quiet(1000, "case 2");
+      m.push(case_request(OP_LOOKUP, CASE_X));
+      m.push(m.make_status(1'b0));
+      wait_quiet(500, "case 2 lookup");
+    end
+
+    // Case 3: a port reset seen between a miss's allocation and the fold of an update one cycle behind
+    for (int run = 0; run < 14; run++) begin
+      invalidate();
+      watch_line(CASE_X);
+      accepted = m.accepted_count + 1;
+      m.push(case_request(OP_LOOKUP, CASE_X));
+      m.push(case_request(OP_UPDATE, run < 7 ? CASE_X1 : CASE_X));
+      wait_accepted(accepted, start);
+      while (m.cycle < start + run % 7) @(core_tick);
+      pin_reset(0);
+      expect_resend("case 3");
+      wait_quiet(1000, "case 3");
+      m.push(case_request(OP_LOOKUP, CASE_X));
+      m.push(case_request(OP_LOOKUP, CASE_X1));
+      wait_quiet(500, "case 3 lookups");
+    end
+    m.watch_key = -1;
+
+    reset_churn();
+
+    // entries freed by the resets are all in use again
+    for (int n = 0; n < 24; n++) m.push(n % 3 == 0 ? m.make_lookup(m.fresh_key(1'b0), m.below(16)) : m.make_update(m.fresh_key(1'(n % 2)), m.below(16)));
+    m.push(m.make_status(1'b1));
+    wait_quiet(2000, "misses after the resets");
+
+    // dropped lookups past bit 14 of their counter, then to saturation
+    request = m.make_bad_lookup(m.pool[0][0]);
+    for (int n = 0; n < 70000; n++) begin
+      m.push(request);
+      if (n == 17000 || n == 69990) m.push(m.make_status(1'(n)));
+      if (m.req_q.size() >= 64) wait_requests(200, "dropped lookups");
+    end
+    m.push(m.make_status(1'b0));
+    wait_quiet(500, "dropped lookups");
+  endtask
+
   initial begin
     m = new;
     if (!$value$plusargs("period_ns=%f", m.period_ns)) m.period_ns = 1.0;
@@ -2914,6 +3277,7 @@ module chiffchaff_tb;
       "config": run_config();
       "latency": run_latency();
       "stream_miss": run_stream_miss();
+      "model_cases": run_model_cases();
       default: m.fail($sformatf("unknown test %s", m.test_name));
     endcase
     finish_run();
