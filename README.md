@@ -20,21 +20,23 @@ Figures name the commit of the design they were measured on and the run record i
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| core_clk, func, SS with 5% OCV | 1.0 ns | placed, before the clock tree: worst slack +60.2 ps, TNS 0 | 7f81538, place-1 |
-| All clocks, shift, SS | 10 ns | placed: worst slack +122.5 ps, TNS 0 | 7f81538, place-1 |
+| core_clk, func, SS with 5% OCV | 1.0 ns | placed, before the clock tree: worst slack +78.5 ps, TNS 0 | 81b723e, place-2 |
+| All clocks, shift, SS | 10 ns | placed: worst slack +122.6 ps, TNS 0 | 81b723e, place-2 |
 | Hold at FF | no violation | not yet measured (after the clock tree) | |
 | core_clk skew and insertion, macros counted | 80 ps, 350 ps | not yet measured (no clock tree) | |
 | rclk_a, rclk_b insertion | 150 ps | not yet measured | |
 | Capture data-minus-clock spread per port | 40 ps | not yet measured | |
-| Outline | 1.25:1 at 53% | 197.0 x 157.4 um, 52.3% | 7f81538, place-1 |
-| Pin edges, macro orientation, 20 single-clock chains | as specified | all pass (`make check-place`) | 7f81538, place-1 |
+| Outline | 1.25:1 at 53% | 197.0 x 157.4 um, 52.1% | 81b723e, place-2 |
+| Pin edges, macro orientation, 20 single-clock chains | as specified | all pass (`make check-place`) | 81b723e, place-2 |
 | Signal layers | M1 to M7 | M2 to M7 set in the flow; routing not yet run | |
-| SLVT share | at most 25% | 1.5% of placed cells | 7f81538, place-1 |
+| SLVT share | at most 25% | 1.8% of placed cells | 81b723e, place-2 |
 | Static IR drop per rail | 2% | not yet measured | |
-| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | 958821e, bench |
-| Decoder lines per kcycle (workload) | at least 1000 | 1000 | 958821e, bench |
-| Worst read latency, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | 958821e, bench |
-| Planned size | about 49,000 cells | 48,932 synthesized, 56,141 placed with scan and buffers | 7f81538, synth-1 |
+| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | 81b723e, bench-2 |
+| Decoder lines per kcycle (workload) | at least 1000 | 1000 | 81b723e, bench-2 |
+| Worst read latency, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | 81b723e, bench-2 |
+| Mutants caught (sign-off bars 26 of 30, 14 of 20) | at the bars | 28 of 30, 15 of 20 | 81b723e, bench-2 |
+| Placed netlist equal to the RTL | proof | equivalent (`make equiv`) | 81b723e, place-2 |
+| Planned size | about 49,000 cells | 48,919 synthesized, 56,273 placed with scan and buffers | 81b723e, place-2 |
 
 ## Layout of the repository
 
@@ -43,7 +45,7 @@ Figures name the commit of the design they were measured on and the run record i
 | `rtl/` | SystemVerilog, one module per file; `chiffchaff.sv` is the top |
 | `tb/` | top-level testbench, the read-port bench, and behavioural models of the macros and the clock-gate cell |
 | `model/` | Python reference model with its tests, and the two Murphi protocol models |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review table |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes, design review table |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts, one per stage, and their settings by stage |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -72,7 +74,12 @@ pytest, and the `signoff` command, which is the project's sign-off. `make model`
 ## Open items
 
 - Clock trees, routing, GDS, the ECO stage and the full sign-off run in both modes at SS and FF.
-- Coverage and mutants in CI.
+- Coverage in CI (mutants run in CI from this landing on). Seven mutant survivors want directed tests
+  (runs/bench-2.rst).
+- A narrower form of the first protocol-model case (a resend created one cycle after its port comes up and held
+  behind an install) was found by reading the RTL and is not yet simulated.
+- The pipeline model has not been rerun with the RTL's timing of the hit release and the install path.
+- CI takes about 45 minutes, most of it the early sign-off's exception check.
 - A run of lookups and updates on one read port alone is accepted at about 590 per kcycle, because each
   request reserves one of its port's two fill buffers until it is known to hit. The specification's rate
   target is met with both ports busy.
