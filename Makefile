@@ -109,6 +109,67 @@ place: $(foreach check,$(CHECKS),$(REPORTS)/$(check).status)
 check-place: $(PLACED)
 	python3 scripts/check_placement.py --def $(BUILD)/detail_place/$(TOP).def --settings flow/settings
 
+# Clock tree to GDS
+# From the clock tree on, each stage works at both corners, with the fast-corner views
+# of the same cells and the macros' one view at each.
+LIB_FAST := $(subst _SS_,_FF_,$(LIB_SLOW))
+KLAYOUT ?= klayout
+export LIB_FAST KLAYOUT
+TREE_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/settings/cts.tcl flow/settings/route.tcl
+
+define tree_stage
+$(BUILD)/$(1)/inputs.sha256: $(3) FORCE
+	$$(call stamp,$(3) flow/$(2).tcl $(4) $(TREE_COMMON),$$(PNR_RUN) $$(LIB_SLOW) $$(LIB_FAST) $$(LEF_FILES))
+
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
+	$$(call run,$(1),$$(PNR_RUN) flow/$(2).tcl)
+endef
+
+$(eval $(call tree_stage,cts,cts,$(PLACED),flow/settings/floorplan.tcl flow/settings/place.tcl))
+$(eval $(call tree_stage,global_route,global_route,$(BUILD)/cts/cts.odb))
+$(eval $(call tree_stage,detail_route,detail_route,$(BUILD)/global_route/global_route.odb))
+$(eval $(call tree_stage,eco,eco,$(BUILD)/detail_route/detail_route.odb))
+$(eval $(call tree_stage,final,finish,$(BUILD)/eco/eco.odb,flow/merge_gds.py))
+
+FINAL_VIEWS := $(addprefix $(BUILD)/final/$(TOP).,def gds v)
+$(FINAL_VIEWS): $(BUILD)/final/final.odb
+	@test -f $@
+
+# Timing of each stage in each mode at each corner, with the mode's own constraints.
+# The summary of the last stage fails on any negative slack.
+TREE_STAGES := cts global_route detail_route eco final
+MODES := func shift
+CORNERS := slow fast
+
+define stage_timing
+$(BUILD)/$(1)/timing.txt: $(BUILD)/$(1)/$(1).odb flow/stage_timing.tcl
+	@echo "== timing of $(1)"
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+		STAGE=$(1) MODE=$$$$mode CORNER=$$$$corner $$(PNR_RUN) flow/stage_timing.tcl > $(BUILD)/$(1)/timing_$$$${mode}_$$$$corner.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/$(1)/timing_$$$${mode}_$$$$corner.log; exit 1; }; \
+	done; done
+	@cat $(BUILD)/$(1)/reports/timing_*.txt | tee $$@
+endef
+$(foreach stage,$(TREE_STAGES),$(eval $(call stage_timing,$(stage))))
+
+cts: $(BUILD)/cts/timing.txt
+global-route: $(BUILD)/global_route/timing.txt
+detail-route: $(BUILD)/detail_route/timing.txt
+eco: $(BUILD)/eco/timing.txt
+
+layout: $(FINAL_VIEWS) $(foreach stage,$(TREE_STAGES),$(BUILD)/$(stage)/timing.txt)
+	@if grep -E "WNS +-" $(BUILD)/final/timing.txt; then echo "final timing: negative slack"; exit 1; fi
+
+# Clock trees and capture figures of the routed design, or of CLOCK_STAGE, at both corners
+CLOCK_STAGE ?= final
+clock-check: $(BUILD)/$(CLOCK_STAGE)/$(CLOCK_STAGE).odb
+	@mkdir -p $(REPORTS)
+	@for corner in $(CORNERS); do \
+		STAGE=$(CLOCK_STAGE) CORNER=$$corner $(PNR_RUN) flow/clock_report.tcl > $(REPORTS)/clock_report_$(CLOCK_STAGE)_$$corner.log 2>&1 \
+			|| { tail -n 20 $(REPORTS)/clock_report_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_clocks.py $(foreach corner,$(CORNERS),$(REPORTS)/clocks_$(CLOCK_STAGE)_$(corner).tsv)
+
 # Equivalence of the placed netlist with the RTL
 equiv: $(PLACED)
 	$(call run,equiv,$(MAKE) --no-print-directory equivalence)

@@ -14,9 +14,11 @@ place-1     7f81538   detailed place    shift      0 (+122)  0         -        
 bench-1     7f81538   bench             -          -         -         -         -         -      -
 place-2     81b723e   detailed place    func       0 (+79)   0         -         7         -      -
 place-2     81b723e   detailed place    shift      0 (+123)  0         -         7         -      -
+route-1     a50a294   final (GDS)       func       0 (+74)   0         +7.9 FF   -         0      -
+route-1     a50a294   final (GDS)       shift      0 (+168)  0         +8.4 FF   -         0      -
 bench-2     81b723e   bench, mutants    -          -         -         -         -         -      -
 ==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
 
 The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.
 
-Records: synth-1, place-1, bench-1, place-2, bench-2 (one file each in this folder).
+Records: synth-1, place-1, bench-1, place-2, route-1, bench-2 (one file each in this folder).
