@@ -41,6 +41,38 @@ proc output_of {inst} {
 
 proc centre_x {box} { expr {([$box xMin] + [$box xMax]) / 2} }
 
+set port_buffer_master [[ord::get_db] findMaster $capture_port_buffer]
+
+# Port buffers
+# Scan stitching joins some scan ports straight to flops after the port buffers went in,
+# so each port whose net meets anything but a buffer gets one of its own at the pin.
+set clock_ports {core_clk rclk_a rclk_b}
+set added 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$port getName] in $clock_ports} continue
+    set terms [$net getITerms]
+    if {![llength $terms] || [llength [lmap term $terms { expr {[is_buffer [$term getInst]] ? [continue] : $term} }]] == 0} continue
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_[incr added]"]
+    set inner [odb::dbNet_create $block "port_buffer_${added}_net"]
+    foreach term $terms {
+        $term disconnect
+        $term connect $inner
+    }
+    if {[$port getIoType] eq "INPUT"} {
+        [input_of $buffer] connect $net
+        [output_of $buffer] connect $inner
+    } else {
+        [input_of $buffer] connect $inner
+        [output_of $buffer] connect $net
+    }
+    set box [$port getBBox]
+    $buffer setLocation [expr {max([[$block getCoreArea] xMin], min([centre_x $box], [[$block getCoreArea] xMax] - [[$buffer getMaster] getWidth]))}] \
+        [expr {max([[$block getCoreArea] yMin], min(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight]))}]
+    $buffer setPlacementStatus PLACED
+}
+puts "port buffers: $added added"
+
 # Capture paths
 # Each capture flop's data comes from its pin through a port buffer of its own and the
 # chain of delay cells. A port that has lost its buffer to an earlier repair gets one
@@ -50,7 +82,6 @@ set kept {}
 set kept_nets {}
 set chains {}
 set pads 0
-set port_buffer_master [[ord::get_db] findMaster $capture_port_buffer]
 foreach {port patterns} $capture_ports {
     lassign $patterns flop_pattern pin_pattern
     set flops [lmap inst [$block getInsts] { expr {[string match $flop_pattern [$inst getName]] ? $inst : [continue]} }]

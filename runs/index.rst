@@ -16,9 +16,10 @@ place-2     81b723e   detailed place    func       0 (+79)   0         -        
 place-2     81b723e   detailed place    shift      0 (+123)  0         -         7         -      -
 route-1     a50a294   final (GDS)       func       0 (+74)   0         +7.9 FF   -         0      -
 route-1     a50a294   final (GDS)       shift      0 (+168)  0         +8.4 FF   -         0      -
+route-2     a50a294   final (GDS)       func       0 (+94)   0         +7.6 FF   18        0      -
 bench-2     81b723e   bench, mutants    -          -         -         -         -         -      -
 ==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
 
 The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.
 
-Records: synth-1, place-1, bench-1, place-2, route-1, bench-2 (one file each in this folder).
+Records: synth-1, place-1, bench-1, place-2, route-1, route-2, bench-2 (one file each in this folder).

@@ -1,7 +1,7 @@
 # Clock tree
 # SLVT buffers throughout, because the rclk trees must reach their registers within
-# 150 ps at SS and RVT buffers gave about 185. They add about 1,200 cells, far inside
-# the SLVT share.
+# 150 ps at SS and RVT buffers left them at about 185. They add about 1,000 cells, far
+# inside the SLVT share.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 
@@ -17,9 +17,8 @@ set macro_clock_pins {rclk wclk clk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 
 # The macros take their clock two levels above the register leaves, which puts them
-# about one buffer ahead of the registers. Their inputs need 50 ps of hold, and this
-# spares a hold cell on most of the 2,300 of them at the cost of setup slack that the
-# macro paths have.
+# 15 to 25 ps ahead of the registers. Their 2,300 inputs need 50 ps of hold, which this
+# eases at the cost of setup slack that the macro paths have.
 set macro_clock_tap_level 2
 
 # Capture rows
@@ -43,8 +42,7 @@ set capture_pad_cells {HB2xp67_ASAP7_75t_R INVx1_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 
 # Repair after the tree, at both corners
 # Hold repair may use the kit's delay cells, which the flow otherwise bars with the
-# other weak cells. A BUFx2 gives 13 ps at FF, so the macros' 50 ps of hold took
-# 12,000 buffers without them.
+# other weak cells. A BUFx2 gives 13 ps at FF, a quarter of the macros' 50 ps of hold.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 10
 set hold_margin 15
