@@ -28,3 +28,16 @@ define equivalence
 	@cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -E "Verdict" run.log || tail -n 20 run.log; exit $$status
 endef
+
+# Netlist simulation from an unknown state, with the cell models and without their timing.
+# $(1) sources, $(2) include folder, $(3) top module, $(4) log, $(5) plusargs. The source
+# list and the exit status (non-zero on an error of the testbench) go beside the log.
+SIM_THREADS ?= 4
+define netlist_simulation
+	@mkdir -p $(dir $(4))
+	@printf '%s\n' $(1) > $(basename $(4)).f
+	@start=$$(date +%s); \
+	$(SIMULATOR) sim -f $(basename $(4)).f +incdir+$(2) --top $(3) -nospecify --threads $(SIM_THREADS) $(5) > $(4) 2>&1; \
+	echo $$? > $(basename $(4)).status; \
+	echo "$(3): $$(( $$(date +%s) - start )) s"
+endef
