@@ -808,7 +808,7 @@ module chiffchaff_tb;
         KIND_PROBE: return 1;
         default: begin
           int state;
-          if (request.port != request.addr[10] || request.tag[7]) return 1;
+          if (request.port != request.addr[10] || (request.tag_given && request.tag[7])) return 1;
           if (port_blocked[request.port]) return 0;
           state = port_state(request.port, at_edge);
           return state == PORT_SERVED || (state == PORT_EITHER && !port_low[request.port]);
@@ -2494,6 +2494,43 @@ module chiffchaff_tb;
     wait_quiet(1000, "set after the install");
   endtask
 
+  task automatic wait_fills(input longint count, input string what);
+    int waited;
+    waited = 0;
+    while (m.fills_seen < count && waited < 300) begin
+      @(core_tick);
+      waited++;
+    end
+    if (m.fills_seen < count) m.abort($sformatf("%s: no fill request in 300 cycles", what));
+  endtask
+
+  // A lookup miss takes the ninth miss entry, behind seven updated slots of one slow port A line and a slow
+  // port B line, while buffer 0 of port A is busy or free, so its fill must name the buffer it reserved
+  task automatic ninth_miss_entry(input logic buffer_zero_free);
+    longint updated_line;
+    longint fills;
+    int first_slot;
+
+    fills = m.fills_seen;
+    if (buffer_zero_free) begin
+      m.push(m.make_lookup(m.fresh_key(1'b0), m.below(16)));
+      fills++;
+      wait_fills(fills, "line ahead of the slow lines");
+    end
+
+    m.fill_extra_latency = 150;
+    updated_line = m.fresh_key(1'b0);
+    first_slot = m.below(16);
+    for (int n = 0; n < 7; n++) m.push(m.make_update(updated_line, (first_slot + n) % 16));
+    m.push(m.make_lookup(m.fresh_key(1'b1), m.below(16)));
+    fills += 2;
+    wait_fills(fills, "slow lines");
+    m.fill_extra_latency = 0;
+
+    m.push(m.make_lookup(m.fresh_key(1'b0), m.below(16)));
+    wait_quiet(1500, "ninth miss entry");
+  endtask
+
   // Full queues and exhausted credits (R3, R6)
   task automatic run_queues();
     longint lines [$];
@@ -2556,6 +2593,8 @@ module chiffchaff_tb;
     wait_core(100);
     m.fill_extra_latency = 0;
     wait_quiet(1500, "miss entries");
+    ninth_miss_entry(0);
+    ninth_miss_entry(1);
 
     // fill buffers of port A, with slow fills
     m.fill_extra_latency = 60;
@@ -2584,6 +2623,39 @@ module chiffchaff_tb;
       if (m.lines_sent[p] != count && m.last_sent_tag[p] == tag) return;
     end
     m.abort($sformatf("line %h never sent on port %s", tag, m.port_name(1'(p))));
+  endtask
+
+  // Port B stays in reset while a port A line with seven updated slots installs. Updates of a port B line take
+  // miss entries as the install's write-throughs leave, so a port A lookup miss takes the twelfth entry, and
+  // port A is reset while that fill is out
+  task automatic twelfth_miss_entry();
+    longint fills;
+    longint installing;
+    longint waiting;
+    int first_slot;
+
+    fork
+      port_reset_pin(1, 260);
+      begin
+        while (!m.port_low[1] || m.cycle <= m.port_fall_cycle[1] + PORT_DROP_WINDOW + 1) @(core_tick);
+        fills = m.fills_seen;
+        m.fill_extra_latency = 30;
+        installing = m.fresh_key(1'b0);
+        first_slot = m.below(16);
+        for (int n = 0; n < 7; n++) m.push(m.make_update(installing, (first_slot + n) % 16));
+        waiting = m.fresh_key(1'b1);
+        first_slot = m.below(16);
+        for (int n = 0; n < 4; n++) m.push(m.make_update(waiting, (first_slot + n) % 16));
+        m.push(m.make_lookup(m.fresh_key(1'b0), m.below(16)));
+        wait_fills(fills + 1, "line with seven updated slots");
+        m.fill_extra_latency = 200;
+        wait_fills(fills + 2, "lookup behind the write-throughs");
+        m.fill_extra_latency = 0;
+        pin_reset(0);
+      end
+    join
+    m.push(m.make_status(0));
+    wait_quiet(2000, "twelfth miss entry");
   endtask
 
   // Each port reset alone in mid-traffic and at each cycle of a line's crossing (R8, R9, S3, S5)
@@ -2635,6 +2707,20 @@ module chiffchaff_tb;
       m.traffic_on = 0;
       wait_quiet(1500, "after updates during a port reset");
 
+      // seven lines updated in a long reset owe their fills from seven miss entries, and requests of the
+      // other port wait until every one of them is sent
+      fork
+        port_reset_pin(p, 64);
+        begin
+          while (!m.port_low[p] || m.cycle <= m.port_fall_cycle[p] + PORT_DROP_WINDOW + 1) @(core_tick);
+          for (int n = 0; n < 7; n++) m.push(m.make_update(m.fresh_key(1'(p)), m.below(16)));
+          wait_requests(60, "updates in a long port reset");
+        end
+      join
+      wait_core(PORT_SERVE_EDGE);
+      for (int n = 0; n < 8; n++) m.push(m.make_lookup(m.pick_line(1'(1 - p)), m.below(16)));
+      wait_quiet(1500, "fills owed by seven lines");
+
       // the reset at each cycle of one line's crossing, with the other port busy
       m.traffic_fresh_pct = 0;
       for (int delay = 0; delay < 10; delay++) begin
@@ -2658,6 +2744,7 @@ module chiffchaff_tb;
       end
       m.traffic_fresh_pct = 5;
     end
+    for (int n = 0; n < 2; n++) twelfth_miss_entry();
     if (m.probes_taken == 0)
       m.fail($sformatf("no lookup was accepted at the first edge after a port reset (%0d offered)", m.probes_offered));
     m.push(m.make_status(0));
