@@ -3,6 +3,54 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/settings/place.tcl
 load_stage scan_swap
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Read-port regions
+foreach {port settings} $read_ports {
+    lassign $settings clock pin_pattern capture_pattern
+    set members {}
+    foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match $capture_pattern [$inst getName]]} { dict set members $inst 1 }
+    }
+
+    # Clock gates, as the drivers of the registers' clock nets
+    foreach inst [dict keys $members] {
+        foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$term isOutputSignal]} { dict set members [$term getInst] 1 }
+        }
+    }
+
+    set area 0.0
+    foreach inst [dict keys $members] {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set pins {}
+    foreach term [$block getBTerms] {
+        if {![string match $pin_pattern [$term getName]]} continue
+        set box [$term getBBox]
+        lappend pins [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {![llength $pins] || $area == 0} { error "read port $port has no pins or no registers" }
+    set width [expr {round($read_port_width * $dbu)}]
+    set left [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins] - $width) / 2}]
+    set bottom [expr {[$core yMin] + $read_port_first_row * $row_height}]
+    set top [expr {$bottom + int(ceil($area / $read_port_density / $width / $row_height)) * $row_height}]
+
+    set region [odb::dbRegion_create $block "read_port_$port"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $left $bottom [expr {$left + $width}] $top
+    set group [odb::dbGroup_create $region "read_port_$port"]
+    foreach inst [dict keys $members] { $group addInst $inst }
+    puts [format "read port %s: %d cells, %.0f um2, region from (%.2f, %.2f) to (%.2f, %.2f) um" $port [dict size $members] \
+        [expr {$area / $dbu / $dbu}] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+        [expr {double($left + $width) / $dbu}] [expr {double($top) / $dbu}]]
+}
+
 # Port buffers go in first, so that the placer finds them their places
 buffer_ports
 global_placement -timing_driven -density $place_density
