@@ -14,9 +14,13 @@ set_case_analysis $test_level [get_ports scan_en]
 set_case_analysis $test_level [get_ports test_mode]
 
 # Drivers and loads
-# Every port whose name holds clk takes the clock driver, the read-port resets included
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports *clk*]
+# Every port whose name holds clk takes the clock driver, the read-port resets included.
+# The block's timing views are written with ::port_drivers at 0, because the timing model
+# would count the clock port's driver into every arc and the top brings its own drivers.
+if {![info exists ::port_drivers] || $::port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports *clk*]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation
