@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(CONSTRAINTS)
 REPORTS := $(BUILD)/reports
 
-.PHONY: picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
+.PHONY: signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
 .DELETE_ON_ERROR:
 
 all: place check-place
@@ -105,9 +105,12 @@ place: $(foreach check,$(CHECKS),$(REPORTS)/$(check).status)
 	@failed=$$(grep -L '^pass$$' $^); \
 	if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
-# Placement against the floorplan and scan targets
+# Placement against the floorplan and scan targets, and the routed layout against the same
 check-place: $(PLACED)
 	python3 scripts/check_placement.py --def $(BUILD)/detail_place/$(TOP).def --settings flow/settings
+
+check-final: $(BUILD)/final/$(TOP).def
+	python3 scripts/check_placement.py --def $(BUILD)/final/$(TOP).def --settings flow/settings
 
 # Clock tree to GDS
 # From the clock tree on, each stage works at both corners, with the fast-corner views
@@ -122,13 +125,14 @@ $(BUILD)/$(1)/inputs.sha256: $(3) FORCE
 	$$(call stamp,$(3) flow/$(2).tcl $(4) $(TREE_COMMON),$$(PNR_RUN) $$(LIB_SLOW) $$(LIB_FAST) $$(LEF_FILES))
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
-	$$(call run,$(1),$$(PNR_RUN) flow/$(2).tcl)
+	$$(call run,$(1),STAGE=$(1) $$(PNR_RUN) flow/$(2).tcl)
 endef
 
 $(eval $(call tree_stage,cts,cts,$(PLACED),flow/settings/floorplan.tcl flow/settings/place.tcl))
 $(eval $(call tree_stage,global_route,global_route,$(BUILD)/cts/cts.odb))
 $(eval $(call tree_stage,detail_route,detail_route,$(BUILD)/global_route/global_route.odb))
-$(eval $(call tree_stage,eco,eco,$(BUILD)/detail_route/detail_route.odb))
+$(eval $(call tree_stage,eco_setup,eco,$(BUILD)/detail_route/detail_route.odb))
+$(eval $(call tree_stage,eco,eco,$(BUILD)/eco_setup/eco_setup.odb))
 $(eval $(call tree_stage,final,finish,$(BUILD)/eco/eco.odb,flow/merge_gds.py))
 
 FINAL_VIEWS := $(addprefix $(BUILD)/final/$(TOP).,def gds v)
@@ -137,7 +141,7 @@ $(FINAL_VIEWS): $(BUILD)/final/final.odb
 
 # Timing of each stage in each mode at each corner, with the mode's own constraints.
 # The summary of the last stage fails on any negative slack.
-TREE_STAGES := cts global_route detail_route eco final
+TREE_STAGES := cts global_route detail_route eco_setup eco final
 MODES := func shift
 CORNERS := slow fast
 
@@ -202,7 +206,7 @@ test: model-test read-port-bench
 # Sign-off of the sources and the top-level testbench
 SIGNOFF_CONFIG := signoff/chiffchaff.toml
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
 # Constraints and taps of the placed design
 early: $(PLACED)
@@ -213,10 +217,21 @@ model:
 	bash model/run_models.sh
 
 # Everything that a landing must pass, step by step, with a count at the end
-CI_STEPS := test bench place check-place equiv early
+CI_STEPS := test bench place check-place equiv layout clock-check check-final scan-shift reset-x
 ci:
+	@$(MAKE) --no-print-directory steps STEPS="$(CI_STEPS)"
+
+# The whole level from the sources to GDS, the sign-off run and our own checks of the layout
+SIGNOFF_STEPS := layout clock-check check-final scan-shift reset-x views check-views full-signoff
+signoff:
+	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
+
+full-signoff: $(FINAL_VIEWS)
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/$(TOP)
+
+steps:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(STEPS); do \
 		echo "== make $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "make $$step failed"; fi; \
@@ -231,3 +246,7 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=build/picture/full.png \
 		openroad -exit -no_splash flow/picture.tcl > build/picture/picture.log 2>&1
 	convert build/picture/full.png -resize 480x -colors 16 runs/placed.png
+
+include flow/views.mk
+
+include tests/netlist/netlist.mk

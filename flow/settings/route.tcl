@@ -21,10 +21,11 @@ set macro_pin_block_reach 0.05
 set detail_route_iterations 64
 set detail_route_seed 1
 
-# The ECO repairs the routed design when its worst slack at either corner falls below
-# these, or a slew, capacitance or fanout limit is broken
+# The ECO repairs the routed design when its worst setup slack at SS or hold slack at FF
+# falls below these, or a slew, capacitance or fanout limit is broken. Hold keeps 5 ps for
+# the top, where a block's hold reads a few ps worse than alone.
 set eco_setup_threshold 0
-set eco_hold_threshold 0
+set eco_hold_threshold 5
 
 # Antennas, where the kit has rules
 set antenna_margin 10
