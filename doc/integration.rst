@@ -21,9 +21,20 @@ SPEF       Parasitics of the routed block at each corner
 SDC        Constraints of the ``func`` and ``shift`` modes, with the port budgets of the specification
 =========  =====================================================================================
 
-None of these views is built yet. They will be written by the layout flow from the routed block, and the
-Makefile will build them. The macros have typical-only Liberty, so every figure in the abstract that
-passes through a macro is an estimate until the block is signed off with a macro abstract at SS.
+``make views`` writes every view from the routed block into the build folder. The LEF and the two
+Liberty models (gzipped) are kept in ``views/``, and sign-off compares them with the ones just built. Each
+Liberty model is written in a session with only its own corner loaded, and without the drivers that the
+block's constraints put on its inputs, because the timing model would count the clock port's driver into
+every arc. The top applies its own drivers.
+
+The timing-model writer drops exceptions that end at a port, so the ``func`` models carry clock-to-output arcs
+to ``scan_out`` (about 400 ps at SS). The top should give ``scan_out`` a false path in ``func``, as the block's
+own constraints do. Hold at ``wdb_in`` is thin at FF: without a driver the model reads -0.9 ps at
+``wdb_in[437]``, and +7.6 ps with the specification's BUFx2 driver. The top should not drive ``wdb_in`` straight
+from a register abutting the block's edge.
+
+The macros have typical-only Liberty, so every figure in the abstract that passes through a macro is an
+estimate. ASAP7 has one set of extraction rules, so the SPEF of both corners comes from the same extraction.
 
 Clocks
 ------
@@ -94,13 +105,17 @@ order is known only from the hand-off netlist. After the first placement they ho
 Power
 -----
 
-The block's supply pins, ``VDD`` and ``VSS``, are its M8 and M9 straps, 1.6 um wide at a 20 um pitch over the
-whole block, and the top's grid connects to them. The specification assumes 2.5 mW for each symbol bank and 1 mW
-for each tag macro, 44 mW for the 20 macros. With an estimated 55 mW for the cells at 1 GHz, the block draws
-about 100 mW, or 160 mA per rail at 0.63 V. The cell figure is an estimate until the power run on the routed
-block with the workload's activity. The static IR drop inside the block is at most 2% per rail (12.6 mV at
-0.63 V). That is the block's share of the chip's budget, since the drops of the levels add, so the top's grid
-must keep its own drop to the block's pins within the rest.
+The block's supply pins, ``VDD`` and ``VSS``, are its M9 straps, 1.6 um wide at a 10 um pitch over the whole
+block, with M8 straps of the same size under them. The top is expected to continue its own M9 straps over
+them, so that every strap is fed along its whole length. Sign-off computes the static drop in just that way,
+with the pins as the sources, and ``power.sources`` is left at that default. A top that feeds the straps only
+at bumps adds the drop along them.
+
+On the workload run at TT the block draws 165.5 mW (run signoff-2). Of this, 143.5 mW is in the macros,
+because sign-off adds the specification's 2.5 mW a symbol bank and 1 mW a tag macro to the power in their
+Liberty, which is not that of a real memory. The static drop at that power is 1.48% on VDD and 1.83% on VSS,
+against the block's share of 2%, and is largest at the tag macros. The top must keep its own drop to the
+block's pins within the rest of the chip's budget.
 
 Pins
 ----

@@ -432,6 +432,11 @@ which would raise the utilization from 53% to about 58%. The first placement of 
 flops, port buffers and taps, filled 64% of the first outline, so the floorplan now uses 197.0 x 157.4 um,
 which places at 52.3% (the first placement run).
 
+At RTL freeze the placed design of run route-3, with its scan flops, port buffers and taps, covers 15,479 um2
+of the core, 52.2%. At 53% and 1.25:1 that asks for a core of 191.1 x 152.9 um (29,200 um2) and, with the
+2 um margin on each side, a die of 195.1 x 156.9 um (30,610 um2). The outline of 197.0 x 157.4 um stays, and
+the routed design fills 54.5% of it once the clock trees and hold cells are in.
+
 Pins and edges
 ~~~~~~~~~~~~~~
 
@@ -565,6 +570,15 @@ buffer at the merge, where the model moves the fill into an install buffer that 
 keeps one entry per updated slot where the model keeps one entry per line with a fold for each slot, and it
 holds a line's entries until its write-throughs are queued. The models have not yet been run with the block's
 timing.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a50a294. The first full sign-off run on the routed block (run signoff-1) called
+for no change to it: its failures lay in the supply grid, which the layout flow mends, and in entries that the
+sign-off configuration lacked. Coverage is 99.8% of lines and 99.5% of branches over the twelve testbench runs.
+From now on an RTL change needs a reason from a sign-off report, a review finding or a failing test, and each
+change is recorded in a run record under ``runs/``.
 
 Open points
 -----------

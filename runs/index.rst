@@ -18,8 +18,14 @@ route-1     a50a294   final (GDS)       func       0 (+74)   0         +7.9 FF  
 route-1     a50a294   final (GDS)       shift      0 (+168)  0         +8.4 FF   -         0      -
 route-2     a50a294   final (GDS)       func       0 (+94)   0         +7.6 FF   18        0      -
 bench-2     81b723e   bench, mutants    -          -         -         -         -         -      -
+signoff-1   2c2038b   sign-off          func       0 (+94)   0         +7.5 FF   -         1,359  11,216
+route-3     d7c1f6f   final (GDS)       func       0 (+98)   0         +5.6 FF   -         0      -
+route-3     d7c1f6f   final (GDS)       shift      0 (+214)  0         +11.5 FF  -         0      -
+signoff-2   d7c1f6f   sign-off (PASS)   func       0 (+96)   0         +7.7 FF   -         0      11,171
+signoff-2   d7c1f6f   sign-off (PASS)   shift      0 (+224)  0         +10.9 FF  -         0      11,171
 ==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
 
 The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.
 
-Records: synth-1, place-1, bench-1, place-2, route-1, route-2, bench-2 (one file each in this folder).
+Records: synth-1, place-1, bench-1, place-2, route-1, route-2, bench-2, signoff-1, route-3, signoff-2 (one
+file each in this folder). ``signoff.csv`` holds the figures that signoff-2 recorded.
