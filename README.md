@@ -91,6 +91,8 @@ verdict SIGNOFF PASS counts as signed off. `make model` also needs Rumur.
     make early        # sign-off's early check of the constraints and taps (outside CI)
     make model        # protocol models (outside CI)
 
+A clean-checkout trial of `.ci/run` at commit 4d1acbc passed all ten steps in 16.5 minutes.
+
 A trial layout in another folder is built with `make layout BUILD=build/NAME` and judged with
 `signoff run signoff/chiffchaff.toml -D flow=build/NAME --only ... --out build/signoff/NAME`.
 
