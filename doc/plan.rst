@@ -474,7 +474,9 @@ synthesized area at RTL freeze (1.165), that gave 17,463 um2 of placed area, and
 17,480 um2. At 53% and 1.25:1 the core is 202.5 x 162.0 um. The floorplan rounds the margins up to whole
 sites and rows (2.05 and 2.16 um) and takes as many whole rows as the die height leaves, with the width at 1.25
 times their height, so the die is 206.6 x 166.3 um (34,362 um2), and the placed design covers 53.3% of the
-core. The die is 12% larger than the outline of RTL freeze, and the pool accounts for all of it.
+core. The die is 12% larger than the outline of RTL freeze, and the pool accounts for all of it. A trial at
+60% (run outline-1) fitted the die of RTL freeze, 194.1 x 156.3 um, and closed timing with the read ports'
+pins moved 10 um west, but the rule is 53%, so the outline stays at the larger die.
 
 Pins and edges
 ~~~~~~~~~~~~~~

@@ -106,9 +106,9 @@ verdict SIGNOFF PASS counts as signed off. `make model` also needs Rumur.
 CI (`.ci/run`) runs `make ci`: the reference model's tests and the read-port bench, sign-off's lock, design,
 bench, coverage and mutant checks, synthesis to detailed placement with its timing and congestion checks, the
 placement check script, equivalence of the placed netlist, and sign-off's early check of the placed DEF. The
-routed steps run in `make signoff`. A clean-checkout trial at commit 8084076 took 14 minutes for the steps up to
-equivalence and 36 minutes for the early check, about 50 minutes in all, with a layout and a sign-off run
-sharing the machine (the early check's exception audit is most of it, see the open items).
+routed steps run in `make signoff`. CI on a clean checkout of commit 5830763 passed in 48 minutes. A trial at
+commit 8084076 took 14 minutes for the steps up to equivalence and 36 minutes for the early check, whose
+exception audit is most of the time (see the open items).
 
 A trial layout in another folder is built with `make layout BUILD=build/NAME` and judged with
 `signoff run signoff/chiffchaff.toml -D flow=build/NAME --only ... --out build/signoff/NAME`.
@@ -136,7 +136,7 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 - Design review rows C2 (no run checks that every pool buffer is free when the block is idle) and C5 (a resend
   can wait for the other port's data lines, and the scheduler's duty to keep reading is stated only for
   configuration) are open.
-- CI takes about 50 minutes, over the 20 aimed at: sign-off's early check traces each functional port
+- CI takes about 48 minutes, over the 20 aimed at: sign-off's early check traces each functional port
   of the `shift` mode alone, because the shift constraints bound those ports with `set_max_delay`, and the
   specification gives them no budget in that mode. Dropping the bounds leaves 2,988 ports unconstrained, which
   the early check fails.
