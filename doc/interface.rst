@@ -563,8 +563,9 @@ The block's answers are correct only when the scheduler and the PHY keep these r
    reset.
 #. The PHY sends no beat on a port while ``core_rst_n`` or the port's reset pin is low, nor during the first four
    rclk cycles after both are high, and never splits a line across a reset.
-#. The scheduler keeps issuing reads and returning credits while a configuration write or status read waits,
-   because otherwise the block cannot drain.
+#. The scheduler keeps issuing reads and returning credits while ``req_ready`` is 0, because otherwise the block
+   cannot drain. A configuration write or status read waits for the block to empty, and after a port reset the
+   resends may wait for a fill buffer that only the other port's data lines release.
 
 Shift mode
 ----------
