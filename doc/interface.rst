@@ -502,10 +502,13 @@ fault. It increments the generation of every miss entry of a port A line that wa
 in flight are dropped as stale. Entries that hold no update are freed. Entries that hold an update keep it,
 and their line sends its fill again on port A once the reset ends. Cached lines, the other port, lines being
 installed and the write-through queue are not affected, and neither are updates: an update that misses on a
-port A line during the reset folds into an entry whose fill is sent after the reset.
+port A line during the reset folds into an entry whose fill is sent after the reset, however often updates to
+that line arrive.
 
-From the cycle in which the core sees the port leave reset until every such fill has been sent, ``req_ready`` is
-0. A resent fill leaves when a fill credit and a free fill buffer exist, no fixed-latency fill is
+``req_ready`` is 0 at every edge from the first at which a lookup of port A would be served (the 9th
+``core_clk`` edge after the pin rises at the latest, see the table below) until the edge at which the last such
+fill is sent. These fills include that of an update accepted as late as the third edge before that first edge,
+whose entry is written after it. A resent fill leaves when a fill credit and a free fill buffer exist, no fixed-latency fill is
 due in that cycle and no install is running, and it carries the entry's new generation.
 
 Lookups for port A and the reset pin:

@@ -193,11 +193,16 @@ section Scheduler and PHY obligations). The message model found this case with a
 discard rule it passes with one bit.
 
 Port resets and entries. A port reset frees the entries of its lines that hold no update and marks those that
-hold one to send their fill again. It does so only when no request that has already found the line missing is
-still in Q2 or Q3, because such a request may be an update about to fold into the entry. Without this rule the
-pipeline model found an update one cycle behind the line's first lookup folding into an entry that the reset
-had just freed, so its parity was lost. With it, the update folds into a live entry and the line is resent. A
-port reset leaves a line that is already installing alone. A lookup for a port in reset is dropped in Q0 and
+hold one to send their fill again. Only freeing waits, for a cycle in which no request that has already found
+the line missing is in Q1 to Q3, because such a request may be an update about to fold into the entry. Without
+this rule the pipeline model found an update one cycle behind the line's first lookup folding into an entry that
+the reset had just freed, so its parity was lost. Marking waits for nothing: an entry that holds an update, or
+that an update in flight has found, is marked in the first cycle in which the core sees the port in reset, and
+the update then folds into a live entry that will resend. So only a bare entry that lookups alone have found
+waits, and since lookups of a port in reset are dropped in Q0, it is freed at most three cycles later. We first
+let marking wait as well, and then updates to one missing line every two or three cycles could keep its entry
+found in every cycle of the reset. The entry kept its old generation and its fill, which the scheduler discards
+at the reset, never came. A port reset leaves a line that is already installing alone. A lookup for a port in reset is dropped in Q0 and
 takes no entry, and an update that misses on such a line takes an entry that waits to be resent.
 
 Configuration. A configuration write or status read stops acceptance behind it and waits until Q1 to Q5, the
@@ -343,7 +348,14 @@ Together. The core reset contains the port resets, so asserting or releasing a p
 changes nothing. A port whose pin stays low past the core reset leaves reset later on its own.
 
 After a port reset, lines with waiting updates send their fills again on the same port, and acceptance stays
-stopped from the cycle in which the core sees the port leave reset until every one of them has been sent. A resend
+stopped until every one of them has been sent. ``port_up`` follows the port's core-side reset through two flops,
+so a lookup accepted at an edge is served if that reset was released two cycles earlier. The stop is therefore
+taken from the core-side reset, and it starts one edge before the first edge at which a lookup of the port can
+be served. It counts the entries already marked, those that the reset marks in that cycle, and every update
+whose Q2 saw the port in reset and whose entry is not yet written, which may be in Q1 (unless it hits), Q2 or
+Q3 when the reset is released. When the stop counted only marked entries, it began up to three edges late, and
+the testbench showed ``req_ready`` at 1 at the 8th edge after the pin rose. A lookup accepted there would have
+joined the waiting entry and read its word before the resend. A resend
 takes its fill credit and fill buffer only in a cycle in which ``req_ready`` is 0, so no acceptance competes with
 it, and it waits while an install is running, because it reads its line through the same port of the miss queue as
 the install. Stopping acceptance is needed, not only simpler, because the message model showed that a lookup
@@ -586,9 +598,9 @@ Write-through queue entries     2                2                8
 Generation bits                 1                1                3
 Check word values               2                4                2\ :sup:`32`
 Requests per run                unbounded        3                unbounded
-States                          8,401,160        1,893,064 and
-                                                 1,937,680
-Run time on four threads        183 s            100 and 102 s
+States                          8,401,160        1,889,632 and
+                                                 1,933,200
+Run time on four threads        183 s            94 and 99 s
 Result                          pass             pass
 ==============================  ===============  ===============  ===============
 
@@ -600,8 +612,12 @@ A fill resent after a port reset could be overtaken by the data of a lookup acce
 model, 7 steps), which the stop of acceptance during resends prevents (section Resets). A fill request kept by
 the scheduler across port resets could match a reused entry (message model, 11 steps), which the scheduler's
 discard at a port reset prevents (section Misses, fills and ordering). A port reset could free an entry that an
-update in Q3 was about to fold into (pipeline model, 6 cycles), which the rule that a reset leaves such an entry
-alone prevents (the same section). Each is written out as a directed case in Counterexamples from the protocol
+update in Q3 was about to fold into (pipeline model, 6 cycles), which the rule that a reset frees an entry only
+when no request has found it prevents (the same section). Once lookups could be accepted at the first edge at
+which the core serves them, the pipeline model also found the first failure in a narrower form (8 cycles). An
+update whose Q2 saw port A in reset wrote its entry after the port was up, and a lookup accepted before the stop
+began found that entry waiting to resend. Counting such updates in the stop prevents it (section Resets). Each
+is written out as a directed case in Counterexamples from the protocol
 models, and the design review, section Protocol model findings, lists them with their tests.
 
 The models leave out data values (check words are update counts, byte masks are not modelled and a slot is a
@@ -629,15 +645,5 @@ Rate change).
 Open points
 -----------
 
-* The three counterexamples of the protocol models are replayed at full size in ``+test=model_cases``, and so
-  is the narrower form of the first (an update whose Q2 still sees its port in reset just before the port comes
-  up, with the resend then held behind an install). That run shows ``req_ready`` at 1 for one edge, 8 edges
-  after the port's pin rises, before the resend holds acceptance. A lookup of the port is not allowed until the
-  9th edge, so the bench passes, but a synchronizer that takes one edge more would move that edge onto the
-  9th, and a lookup accepted there took a wrong check word in a trial. The hold should start in the cycle in
-  which the core sees the port up.
-* A port reset retires an entry only in a cycle in which no request of its line is in Q1 to Q3. Updates to one
-  missing line of the port arriving every two or three cycles through the whole reset would keep its entry
-  from being retired, and its fill is discarded by the scheduler. Found by reading the RTL, not simulated.
 * Every figure that rests on the macros' typical-only Liberty (the update loop, the broadcast, macro setup and
   clock-to-output) is an estimate until sign-off at SS with an abstract of the macros.

@@ -34,12 +34,16 @@ const
   INSTALL_STOP: 2;
 
   -- Resend after a port reset: 0 leaves whenever a credit and a buffer are
-  -- free, 1 also holds acceptance while a resend of a running port waits.
-  RESEND_RULE: 1;
+  -- free, 1 also holds acceptance while a resend of a running port waits,
+  -- 2 holds it as well while an update that saw the port in reset is on its
+  -- way to making a head that will resend.
+  RESEND_RULE: 2;
 
   -- A port reset retires a waiting line: 0 at once, 1 only when no request
-  -- in Q2 or Q3 has found its entries.
-  RESET_FREE_RULE: 1;
+  -- in Q2 or Q3 has found its entries, 2 marks a head with an update, or one
+  -- that an update in flight has found, at once and frees a bare head only
+  -- when no request has found it.
+  RESET_FREE_RULE: 2;
 
   -- A request whose Q1 compare finds its line missing or installing gives
   -- back its fill buffer and credit in Q1 (a lookup also its entry): 0 no,
@@ -267,6 +271,12 @@ end;
 function CoreReleased(port: Port): boolean;
 begin
   return port_reset[port] != Held;
+end;
+
+-- port_up after the closing edge, unless the pin falls
+function UpNext(port: Port): boolean;
+begin
+  return PortUp(port) | (port_reset[port] = Rising & reset_clocks = RISE_CYCLES - 1);
 end;
 
 -- Tables
@@ -853,6 +863,8 @@ var
   bound: boolean;
   eligible: boolean;
   guarded: boolean;
+  marked: boolean;
+  reset_hold: boolean;
   primary: MissIndex;
   slot_entry: MissIndex;
   pick: MissIndex;
@@ -874,6 +886,7 @@ begin
   undefine fill_next;
   fill_next.valid := false;
   resend_grant := false;
+  reset_hold := false;
   dirty_mark := false;
   q2_from_4 := false;
 
@@ -881,7 +894,7 @@ begin
   bubble_request := install.phase = Run & install.victim_done & !install.tag_done;
   bubble_now := bubble_request & !bubble_given;
   held := bubble_now | install.blocked = INSTALL_STOP;
-  if RESEND_RULE = 1 & ResendHold() then
+  if RESEND_RULE >= 1 & ResendHold() then
     held := true;
   end;
 
@@ -1300,6 +1313,17 @@ begin
     end;
   end;
 
+  -- A lookup that the core serves never finds its port owing a resend. Q0
+  -- drops are not modelled, so a lookup whose port has gone down is skipped.
+  if stage[1].valid & stage[1].op = Lookup & PortUp(PortOf(stage[1].line)) then
+    if exists e: MissIndex do
+         old_miss[e].busy & old_miss[e].primary & old_miss[e].state = Resend &
+         PortOf(old_miss[e].line) = PortOf(stage[1].line)
+       end then
+      error "a lookup accepted while its port owes a resend";
+    end;
+  end;
+
   -- Install sequencer
   switch install.phase
   case Push:
@@ -1526,14 +1550,17 @@ begin
         if old_miss[e].busy & old_miss[e].primary then
           if PortOf(old_miss[e].line) = port & (old_miss[e].state = Waiting | old_miss[e].state = Filled) then
             guarded := false;
-            if RESET_FREE_RULE = 1 then
+            marked := old_miss[e].updated;
+            if RESET_FREE_RULE >= 1 then
               if stage[2].valid & stage[2].op != Configure then
                 if stage[2].line_match[e] then
                   guarded := true;
+                  marked := marked | stage[2].op = Update;
                 end;
                 if q2_from_4 then
                   if stage[4].after_primary = e then
                     guarded := true;
+                    marked := marked | stage[2].op = Update;
                   end;
                 end;
               end;
@@ -1541,10 +1568,12 @@ begin
                 if !isundefined(stage[3].target) then
                   if stage[3].target = e then
                     guarded := true;
+                    marked := marked | stage[3].op = Update;
                   end;
                 end;
                 if stage[3].primary = e then
                   guarded := true;
+                  marked := marked | stage[3].op = Update;
                 end;
               end;
               if EARLY_RELEASE = 1 & stage[1].valid & stage[1].op != Configure then
@@ -1552,17 +1581,45 @@ begin
                   guarded := true;
                 end;
               end;
+              if stage[1].valid & stage[1].op = Update then
+                if stage[1].line_match[e] then
+                  marked := true;
+                end;
+              end;
+            end;
+            if RESET_FREE_RULE = 2 & marked then
+              guarded := false;
             end;
             if !guarded then
               miss[e].generation := (old_miss[e].generation + 1) % GENERATION_COUNT;
               miss[e].state := Resend;
               undefine miss[e].buffer;
-              if !old_miss[e].updated then
+              if RESET_FREE_RULE = 2 & marked then
+                if CoreReleased(port) then
+                  reset_hold := true;
+                end;
+              elsif !old_miss[e].updated then
                 FreeEntry(e);
               end;
             end;
           end;
         end;
+      end;
+    end;
+  end;
+
+  -- Updates that saw their port in reset and will make a head to resend
+  alias r: stage[1] do
+    if r.valid & r.op = Update & !r.q1_hit then
+      if CoreReleased(PortOf(r.line)) & !UpNext(PortOf(r.line)) then
+        reset_hold := true;
+      end;
+    end;
+  end;
+  for s: 2..3 do
+    if stage[s].valid & stage[s].op = Update & stage[s].class = AllocHead then
+      if !stage[s].send & CoreReleased(PortOf(stage[s].line)) then
+        reset_hold := true;
       end;
     end;
   end;
@@ -1667,7 +1724,7 @@ begin
   end;
 
   bubble_given := bubble_request & (bubble_given | bubble_now);
-  req_ready := ReadyNext(held | resend_grant);
+  req_ready := ReadyNext(held | resend_grant | (RESEND_RULE = 2 & reset_hold));
 end;
 
 function Inputs(issue_a: boolean; issue_b: boolean; wt_leave: boolean; release: boolean): boolean;
@@ -1768,7 +1825,7 @@ ruleset issue_a: boolean; issue_b: boolean; wt_leave: boolean; release: boolean 
 
     rule "lookup accepted"
       req_ready & !draining & requests_left > 0 & (line != 2 | slot = 0) &
-      port_reset[PortOf(line)] = Running &
+      (port_reset[PortOf(line)] = Running | (port_reset[PortOf(line)] = Rising & reset_clocks = RISE_CYCLES - 1)) &
       Inputs(issue_a, issue_b, wt_leave, release)
     ==>
     begin

@@ -100,7 +100,7 @@ module chiffchaff #(
   logic              control_done;
   logic              tag_bubble_request;
   logic              install_hold;
-  logic              resend_hold;
+  logic [1:0]        resend_due;
   logic              resend_request;
   logic              resend_port;
   logic              resend_grant;
@@ -152,9 +152,11 @@ module chiffchaff #(
     .control_done        (control_done),
     .tag_bubble_request  (tag_bubble_request),
     .install_hold        (install_hold),
-    .resend_hold         (resend_hold),
+    .resend_due          (resend_due),
     .resend_request      (resend_request),
     .resend_grant        (resend_grant),
+    .q1_valid            (q1_valid),
+    .q1_port             (q1_addr[10]),
     .q1_hit              (q1_hit),
     .q1_joins            (q1_joins),
     .q1_update           (q1_update),
@@ -360,7 +362,6 @@ module chiffchaff #(
     .rst_n               (rst_n),
     .test_mode           (test_mode),
     .port_up             (port_up),
-    .port_rst_n          (port_rst_n),
     .check_base          (check_base),
     .q1_valid            (q1_valid),
     .q1_update           (q1_update),
@@ -387,7 +388,7 @@ module chiffchaff #(
     .fill_port           (fill_port),
     .fill_tag            (fill_tag),
     .fill_addr           (fill_addr),
-    .resend_hold         (resend_hold),
+    .resend_due          (resend_due),
     .resend_request      (resend_request),
     .resend_port         (resend_port),
     .resend_grant        (resend_grant),

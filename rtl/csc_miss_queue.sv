@@ -10,8 +10,9 @@
 // acceptance. A request that Q1 finds joining a missing or installing line gives
 // back its fill credit and buffer there, as a hit does. The head entry names the
 // line's buffer in the shared pool. A port reset retires the waiting fills of its
-// lines by generation, and the install reads the parities of its line and frees
-// the entries once its write-throughs are out.
+// lines by generation and marks those with an update to resend, and the install
+// reads the parities of its line and frees the entries once its write-throughs
+// are out.
 module csc_miss_queue #(
   parameter int FILL_BUFFERS,
   localparam int BUFFER_BITS = $clog2(FILL_BUFFERS)
@@ -20,7 +21,6 @@ module csc_miss_queue #(
   input  logic              rst_n,
   input  logic              test_mode,
   input  logic [1:0]        port_up,
-  input  logic [1:0]        port_rst_n,
   input  logic [43:11]      check_base,
 
   // Q1
@@ -59,7 +59,7 @@ module csc_miss_queue #(
   output logic [43:0]       fill_addr,
 
   // resends after a port reset
-  output logic              resend_hold,
+  output logic [1:0]        resend_due,
   output logic              resend_request,
   output logic              resend_port,
   input  logic              resend_grant,
@@ -410,6 +410,8 @@ module csc_miss_queue #(
   // port resets retire waiting lines, and those with an update resend
   logic [15:0] retire;
   logic [15:0] guarded;
+  logic [15:0] update_guarded;
+  logic [15:0] marked;
 
   // A Q2 request that found its line through the miss in Q4 had no compare hit,
   // because that entry was written after its Q1, so the head is kept as well.
@@ -418,10 +420,19 @@ module csc_miss_queue #(
   assign guarded = (q1_valid ? q1_line_match : 16'd0) | line_match | (from_4 ? after4_primary : 16'd0)
                    | (q3_valid ? (q3_target | q3_primary) : 16'd0);
 
+  assign update_guarded = ((q1_valid & q1_update) ? q1_line_match : 16'd0)
+                          | (q2_update ? (line_match | (from_4 ? after4_primary : 16'd0)) : 16'd0)
+                          | ((q3_valid & q3_update) ? (q3_target | q3_primary) : 16'd0);
+
+  // Only freeing has to wait for the requests in flight, since one of them may
+  // still fold into the entry. An entry that holds an update, or that an update
+  // in flight has found, is marked to resend at once, so a stream of updates
+  // to the line cannot hold off its retirement until the port is up again.
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      retire[index] = busy[index] & primary[index] & ~port_up[line[index][0]] & ~guarded[index]
-                      & ((state[index] == WAIT) | (state[index] == FULL));
+      marked[index] = updated[index] | update_guarded[index];
+      retire[index] = busy[index] & primary[index] & ~port_up[line[index][0]]
+                      & ((state[index] == WAIT) | (state[index] == FULL)) & (marked[index] | ~guarded[index]);
     end
   end
 
@@ -456,12 +467,19 @@ module csc_miss_queue #(
     end
   end
 
+  // Resends that each port owes, counting the heads marked in this cycle and
+  // the updates in Q2 and Q3 that make a head to resend, so that acceptance
+  // can stop before the entry is written.
   always_comb begin
-    resend_hold = 1'b0;
+    resend_due = 2'b00;
     for (int index = 0; index < 16; index++) begin
-      if (resend_waiting[index] && port_rst_n[line[index][0]])
-        resend_hold = 1'b1;
+      if (resend_waiting[index] || (retire[index] && marked[index]))
+        resend_due[line[index][0]] = 1'b1;
     end
+    if (q2_missing && q2_update && q2_in_reset)
+      resend_due[q2_port] = 1'b1;
+    if (q3_valid && q3_alloc_head && !q3_send)
+      resend_due[q3_port] = 1'b1;
   end
 
   assign line_index     = install_active ? install_owner : resend_index;
@@ -584,7 +602,7 @@ module csc_miss_queue #(
   // so that none of them can be taken by another line meanwhile.
   always_comb begin
     for (int index = 0; index < 16; index++)
-      freed[index] = (retire[index] & ~updated[index]) | (install_free & of_install[index]);
+      freed[index] = (retire[index] & ~marked[index]) | (install_free & of_install[index]);
   end
 
   always_ff @(posedge clk) begin
@@ -728,5 +746,20 @@ module csc_miss_queue #(
   // a request that gave back its reservations in Q1 never uses them in Q2
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (q2_valid && q2_send) |-> !early_fill);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (q2_valid && q2_alloc) |-> !early_entry);
+
+  // A waiting head of a port in reset is retired in the first cycle in which no
+  // lookup of the port is in Q1 to Q3, and a lookup that the core serves never
+  // finds a head of its port waiting to resend.
+  for (genvar index = 0; index < 16; index++) begin : g_reset_checks
+    reset_retires_head: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (busy[index] && primary[index] && (state[index] == WAIT || state[index] == FULL) && !port_up[line[index][0]]
+       && !(q1_valid && !q1_update && q1_addr[10] == line[index][0])
+       && !(q2_valid && !q2_update && q2_addr[10] == line[index][0])
+       && !(q3_valid && !q3_update && q3_addr[10] == line[index][0]))
+      |=> (generation[index] == $past(generation[index]) + 3'd1) && (!busy[index] || state[index] == RESEND));
+
+    no_lookup_behind_resend: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (q1_valid && !q1_update && resend_waiting[index]) |-> (q1_addr[10] != line[index][0]));
+  end
 
 endmodule

@@ -51,13 +51,15 @@ module csc_req_in #(
   // acceptance holds
   input  logic              tag_bubble_request,
   input  logic              install_hold,
-  input  logic              resend_hold,
+  input  logic [1:0]        resend_due,
 
   // resent fills take a credit and a buffer
   input  logic              resend_request,
   output logic              resend_grant,
 
-  // releases of a Q1 hit or join, late in the cycle
+  // Q1 request, and the releases of its hit or join late in the cycle
+  input  logic              q1_valid,
+  input  logic              q1_port,
   input  logic              q1_hit,
   input  logic              q1_joins,
   input  logic              q1_update,
@@ -318,6 +320,17 @@ module csc_req_in #(
     wt_ok     = keeps_one(wt_base >= 4'd1, wt_base >= 4'd2, 1'b0, need_wt);
   end
 
+  // Acceptance stops while a port that has left reset owes resends. A lookup
+  // accepted at an edge is served if the port's core-side reset was released
+  // two cycles earlier, so the hold is taken from that reset, and it also
+  // covers a Q1 update whose Q2 will still see its port in reset and make a
+  // head to resend.
+  logic q1_reset_update;
+  logic resend_hold;
+
+  assign q1_reset_update = q1_valid & q1_update & ~q1_hit & ~port_seen[q1_port] & port_rst_n[q1_port];
+  assign resend_hold     = (|(resend_due & port_rst_n)) | q1_reset_update;
+
   // req_ready
   logic ready_next;
   logic resources_ok;
@@ -361,5 +374,9 @@ module csc_req_in #(
   endproperty
 
   assert property (counts_bounded);
+
+  // no acceptance while a port that the core will see up owes a resend
+  resend_stops_acceptance: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (|(resend_due & port_seen)) |-> !req_ready);
 
 endmodule
