@@ -23,6 +23,11 @@ module chiffchaff_tb;
   // Bench margins
   localparam int CORE_RESET_EFFECT = 4;
 
+  // The core sees a port up at the fifth core edge after the second rclk edge at which the port's pin and the
+  // core's pin are high: two synchronizer flops on each side and two flops of the core's port state. The flag
+  // is internal and the netlist simulations run this bench too, so the edge is counted from the clocks.
+  localparam int PORT_UP_EDGE = 5;
+
   // A delivered fill line counts as cached once every filled line ahead of it could have been installed. The
   // sequencer installs one line at a time in any order, so a line may wait behind the other full buffers of the
   // pool. An install takes about 14 cycles (victim, tag write in a bubble, eight word copies, validation and
@@ -354,6 +359,12 @@ module chiffchaff_tb;
     logic     tight_accept;
     int       fill_credit_keep;
     int       fill_credits_kept;
+
+    // Acceptance held while a port sends its fills again
+    int       port_release_edges [2];
+    longint   port_up_cycle [2];
+    longint   ready_since_up [2];
+    logic     hold_reported [2];
 
     // Write-data bus history
     logic [575:0] wdb_history [2];
@@ -1015,6 +1026,7 @@ module chiffchaff_tb;
       if (!fixed) begin
         if (!(state_of(fill_key) == LINE_UNCERTAIN && line_resend.exists(fill_key)))
           fail($sformatf("fill request for line %h, %0d edges after no request that needed it", fill_key, FILL_LATENCY));
+        check_resend_hold(line_port(fill_key), fill_key);
         if (port_low[line_port(fill_key)] && cycle > port_fall_cycle[line_port(fill_key)] + PORT_DROP_WINDOW + FILL_LATENCY)
           fail($sformatf("fill resent on port %s while its reset pin is low", port_name(line_port(fill_key))));
       end
@@ -1348,6 +1360,20 @@ module chiffchaff_tb;
         fail("req_ready high with the write-through queue full and no credit");
     endfunction
 
+    // A fill sent again after a port reset finds req_ready low at every edge since the core saw the port up
+    function void check_resend_hold(input logic port, input longint key);
+      if (port_up_cycle[port] < 0 || ready_since_up[port] < 0 || hold_reported[port]) return;
+      hold_reported[port] = 1;
+      fail($sformatf("req_ready high at edge %0d, %0d edges after the reset pin of port %s rose and %0d after the core saw the port up, before line %h sent its fill again at edge %0d",
+                     ready_since_up[port], ready_since_up[port] - port_rise_cycle[port], port_name(port),
+                     ready_since_up[port] - port_up_cycle[port], key, cycle));
+    endfunction
+
+    function void note_ready_after_up();
+      for (int p = 0; p < 2; p++)
+        if (port_up_cycle[p] >= 0 && ready_since_up[p] < 0 && req_ready === 1'b1) ready_since_up[p] = cycle;
+    endfunction
+
     // Reasons for req_ready = 0 that the bench can decide at the pins
     function void check_ready_reasons();
       if (tight_accept && req_ready === 1'b1)
@@ -1364,6 +1390,18 @@ module chiffchaff_tb;
 
       cycle++;
       if (cycle > run_limit) abort("watchdog: run limit reached");
+
+      // ports that the core sees up from this edge
+      for (int p = 0; p < 2; p++) begin
+        if (port_release_edges[p] >= 0 && port_release_edges[p] < PORT_UP_EDGE) begin
+          port_release_edges[p]++;
+          if (port_release_edges[p] == PORT_UP_EDGE) begin
+            port_up_cycle[p] = cycle;
+            ready_since_up[p] = -1;
+            hold_reported[p] = 0;
+          end
+        end
+      end
 
       // core reset pin as sampled at this edge
       if (core_rst_n === 1'b0) begin
@@ -1400,6 +1438,7 @@ module chiffchaff_tb;
           check_fill();
           check_write_through();
           check_ready_reasons();
+          note_ready_after_up();
           if (fill_credit === 1'b1) fill_out--;
           if (wt_credit === 1'b1) wt_out--;
           if (req_valid === 1'b1) offered_count++;
@@ -1553,6 +1592,11 @@ module chiffchaff_tb;
 
       if (port_rst_n[p] === 1'b1 && core_rst_n === 1'b1) high_edges[p]++;
       else high_edges[p] = 0;
+      if (high_edges[p] == 0) begin
+        port_release_edges[p] = -1;
+        port_up_cycle[p] = -1;
+      end
+      if (high_edges[p] == 2) port_release_edges[p] = 0;
 
       valid = 0;
       tag = 8'(random64());
@@ -1972,6 +2016,10 @@ module chiffchaff_tb;
         high_edges[p] = 0;
         lines_sent[p] = 0;
         last_sent_tag[p] = 0;
+        port_release_edges[p] = -1;
+        port_up_cycle[p] = -1;
+        ready_since_up[p] = -1;
+        hold_reported[p] = 0;
         faulted[p] = 0;
         count_mismatch[p] = 0;
         count_flushed[p] = 0;
@@ -2883,6 +2931,62 @@ module chiffchaff_tb;
     wait_quiet(2000, "twelfth miss entry");
   endtask
 
+  // Updates of one missing port A line every gap cycles through a whole reset of the port, so that one of them is
+  // always in Q1 to Q3. The reset must still retire the line's entry, so the line sends its fill again after it
+  // with the entry's next generation, and its lookups then see every update
+  task automatic updates_through_reset(input int low_cycles, input int gap);
+    longint key;
+    int slots [3];
+    int step;
+    int waited;
+    longint start;
+
+    key = m.fresh_key(1'b0);
+    slots[0] = m.below(16);
+    slots[1] = (slots[0] + 5) % 16;
+    slots[2] = (slots[0] + 11) % 16;
+    watch_line(m.data_address(key, slots[0]));
+
+    // the line's fill goes out slowly, and port A returns the data of its other lines meanwhile
+    m.fill_extra_latency = 80;
+    m.push(m.make_update(key, slots[0]));
+    m.push(m.make_lookup(key, slots[1]));
+    waited = 0;
+    while (m.watch_tags.size() == 0 && waited < 40) begin
+      @(core_tick);
+      waited++;
+    end
+    if (m.watch_tags.size() == 0) m.abort($sformatf("updates through a port reset: line %h sent no fill", key));
+    m.fill_extra_latency = 0;
+    for (step = 0; step < 6; step++) begin
+      m.push(m.make_update(key, slots[step % 3]));
+      m.push(m.make_lookup(m.pick_line(1'b0), m.below(16)));
+      wait_core(gap);
+    end
+
+    // updates go on through the reset and past the edge at which the core sees the port up
+    start = m.cycle;
+    fork
+      pin_reset(0, low_cycles);
+      begin
+        while (m.port_rise_cycle[0] <= start || m.cycle < m.port_rise_cycle[0] + PORT_SERVE_EDGE + 4) begin
+          m.push(m.make_update(key, slots[step % 3]));
+          if (step % 2 == 0) m.push(m.make_lookup(m.pick_line(1'b1), m.below(16)));
+          step++;
+          wait_core(gap);
+        end
+      end
+    join
+    expect_resend($sformatf("updates every %0d cycles through a reset of %0d cycles", gap, low_cycles));
+
+    // the line and the port's other lines after the reset
+    for (int n = 0; n < 3; n++) m.push(m.make_lookup(key, slots[n]));
+    for (int n = 0; n < 4; n++) m.push(m.make_lookup(m.pick_line(1'b0), m.below(16)));
+    m.push(m.make_lookup(key, m.below(16)));
+    wait_quiet(1000, $sformatf("updates every %0d cycles through a reset of %0d cycles", gap, low_cycles));
+    m.watch_key = -1;
+  endtask
+
   // Each port reset alone in mid-traffic and at each cycle of a line's crossing (R8, R9, S3, S5)
   task automatic run_port_reset();
     longint key;
@@ -2972,12 +3076,21 @@ module chiffchaff_tb;
     for (int n = 0; n < 2; n++) twelfth_miss_entry();
     if (m.probes_taken == 0)
       m.fail($sformatf("no lookup was accepted at the first edge after a port reset (%0d offered)", m.probes_offered));
+
+    // a line that is never quiet through the reset
+    wait_quiet(500, "before updates through a port reset");
+    for (int gap = 2; gap <= 3; gap++) begin
+      updates_through_reset(RESET_CYCLES, gap);
+      updates_through_reset(40, gap);
+    end
     m.push(m.make_status(0));
     wait_quiet(500, "port reset status");
   endtask
 
   // Core reset alone, with the ports, at the minimum length, and from a random start state (S5)
   task automatic run_core_reset();
+    longint lines [4];
+
     m.build_pool(2, 24);
 
     // random inputs before any reset
@@ -3035,6 +3148,25 @@ module chiffchaff_tb;
     m.traffic_on = 0;
     m.push(m.make_status(0));
     wait_quiet(800, "after the last core reset");
+
+    // port A stays in reset long after a core reset, and updates of its lines miss meanwhile, so their fills
+    // are sent once its own pin rises
+    fork
+      port_reset_pin(0, RESET_CYCLES + 60);
+      begin
+        wait_core(4);
+        core_reset(RESET_CYCLES, 0, 0, 0);
+        wait_ready(READY_LATEST_EDGE);
+        for (int n = 0; n < 4; n++) begin
+          lines[n] = m.fresh_key(1'b0);
+          m.push(m.make_update(lines[n], m.below(16)));
+          m.push(m.make_lookup(m.fresh_key(1'b1), m.below(16)));
+        end
+      end
+    join
+    for (int n = 0; n < 4; n++) m.push(m.make_lookup(lines[n], m.below(16)));
+    m.push(m.make_status(0));
+    wait_quiet(800, "port A released long after a core reset");
   endtask
 
   // Tag mismatch, the faulted port and its reset (R8)
@@ -3242,13 +3374,14 @@ module chiffchaff_tb;
     edge_cycle = m.cycle;
   endtask
 
-  // Reset pin falling right after the current core edge, at no particular rclk phase
-  task automatic pin_reset(input int p);
+  // Reset pin falling right after the current core edge, at no particular rclk phase, and low for at least
+  // low_cycles
+  task automatic pin_reset(input int p, input int low_cycles = RESET_CYCLES);
     while (m.phy_busy[p]) @(core_tick);
     port_rst_n[p] <= 1'b0;
     m.port_fall(p);
     rd_valid[p] <= 1'b0;
-    wait_phy(p, RESET_CYCLES + 1);
+    wait_phy(p, low_cycles + 1);
     port_rst_n[p] <= 1'b1;
     m.port_rise(p);
     if (m.watch_key >= 0) begin
