@@ -3,8 +3,8 @@ Chiffchaff-CSC design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and who
 worked concrete cases through it. Rows R1 to R13 are that review's findings. The architecture that came out of
-it was reviewed again in the same way, which gave rows S1 to S6. Row T1 was found by the testbench and rows M1 to
-M3 by the protocol models. The fixes are part of the specification and the interface specification. Runs named
+it was reviewed again in the same way, which gave rows S1 to S6. Row T1 was found by the testbench, rows M1 to
+M4 by the protocol models, and row M5 by reading the RTL. The fixes are part of the specification and the interface specification. Runs named
 ``+test=...`` are runs of the top-level testbench.
 
 The RTL changed the architecture in two ways after the second review: the installing line's fill buffer and
@@ -238,10 +238,33 @@ written out step by step in Counterexamples from the protocol models.
        and the update folds into a free entry in the next cycle, so its parity is lost or lands in another
        line's entry (pipeline model, 6 cycles).
      - serious
-     - A port reset leaves an entry in place while a request that has found its line missing is still in Q2 or
-       Q3, whether it found the entry itself or only the older miss in Q3 or Q4 that is writing it. The update
+     - A port reset frees an entry only while no request that has found its line missing is in Q1 to Q3,
+       whether it found the entry itself or only the older miss in Q3 or Q4 that is writing it. The update
        then folds into a live entry, and the line sends its fill again after the reset.
      - The protocol model (``make model``) and the directed case in ``+test=model_cases``.
+   * - M4
+     - The narrow form of M1. An update accepted just before the core sees its port leave reset still finds the
+       port in reset in Q2, so its entry becomes a resend only after the port is up. Acceptance was stopped by
+       entries already waiting to resend, so ``req_ready`` was 1 for one edge, and a lookup of the line accepted
+       there would join the entry before its fill is requested (pipeline model, 8 cycles, once lookups may be
+       accepted at the edge at which the core sees the port up; seen in ``+test=model_cases``).
+     - serious
+     - Acceptance also stops for a port that the core sees up while an update that found it in reset is between
+       Q1 and its entry write.
+     - The protocol model, the assertion ``resend_stops_acceptance``, and the bench's check that ``req_ready``
+       is 0 from the edge at which the core sees the port up until its last resend (``+test=model_cases``,
+       ``+test=port_reset``, ``+test=core_reset``).
+   * - M5
+     - Under the rule of M3, updates to one missing line every two or three cycles through a whole port reset
+       keep a request of the line in Q1 to Q3 in every cycle. The entry is never retired, keeps its old
+       generation, and waits for a fill that the scheduler discarded at the reset, so the line hangs and its
+       later lookups take wrong check words (found by reading the RTL; the models' request budget is too small
+       to reach it).
+     - serious
+     - Only freeing waits for the requests in flight. An entry that holds an update, or that an update in
+       flight has found, is marked to resend at once.
+     - The assertion ``reset_retires_head`` and the directed case in ``+test=port_reset`` (updates every two and
+       three cycles through resets of 16 and 40 cycles).
 
 Rate change
 -----------
