@@ -229,7 +229,7 @@ signoff:
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
 
 full-signoff: $(FINAL_VIEWS)
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out build/signoff/$(TOP)
 
 steps:
 	@passed=0; failed=0; \

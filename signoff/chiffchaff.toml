@@ -1,6 +1,10 @@
 include = "signoff/chiffchaff.limits.toml"
 design = "design.json"
 
+# The exception audit traces each of the 3,028 ports alone, before and after the exceptions, at
+# 74,000 cells: it needs more than the default time-outs
+patience = 3
+
 # The layout's build folder; a trial layout elsewhere is judged with -D flow=FOLDER
 [vars]
 flow = "build/flow"

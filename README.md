@@ -100,7 +100,7 @@ verdict SIGNOFF PASS counts as signed off. `make model` also needs Rumur.
     make figures      # capture figures, clock insertion, scan chains, power and drop for the integration notes
     make ci           # the test command that CI runs: test to early above, with a count at the end
     make signoff      # the routed level from a clean checkout: layout to reset-x above, the views and
-                      # the whole sign-off run
+                      # the whole sign-off run, which writes its figures to runs/signoff.csv
     make model        # protocol models (outside CI)
 
 CI (`.ci/run`) runs `make ci`: the reference model's tests and the read-port bench, sign-off's lock, design,
@@ -128,11 +128,6 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 - One mutant survives (`csc_req_in.sv`, the late entry release inverted in the entry check). It only acts when
   no miss entry is left, and at most 15 of 16 can be reserved (eight fill buffers and eight write-through
   entries, one of each kept in hand). The full-miss-queue case reaches 15.
-- Two RTL weaknesses found by reading and by a testbench probe, not fixed: `req_ready` is 1 for one edge, 8
-  edges after a port's pin rises, before the resend of an update that saw the port in reset holds acceptance,
-  so a synchronizer one edge slower would let a lookup through before its line's fill is requested; and a
-  port reset never retires an entry whose line has a request in Q1 to Q3 in every cycle of the reset, which
-  updates every two cycles would cause. The specification lists both under Open points.
 - Design review rows C2 (no run checks that every pool buffer is free when the block is idle) and C5 (a resend
   can wait for the other port's data lines, and the scheduler's duty to keep reading is stated only for
   configuration) are open.
