@@ -22,6 +22,16 @@ module chiffchaff_tb;
 
   // Bench margins
   localparam int CORE_RESET_EFFECT = 4;
+  localparam int POOL_TAKE_LIMIT = 200;
+
+  // A data line leaving the merge frees its buffer through a registered count, and the resend that takes it is
+  // loaded into the fill register, so the resend is sampled two edges after the line's dec_valid. Two more are
+  // left in hand
+  localparam int RESEND_AFTER_FREE = 4;
+
+  // Eight held lines at two cycles each, the resent fill and its install, and the write-through of the update,
+  // with room for slow credits
+  localparam int RESEND_DRAIN_LIMIT = 400;
 
   // The core sees a port up at the fifth core edge after the second rclk edge at which the port's pin and the
   // core's pin are high: two synchronizer flops on each side and two flops of the core's port state. The flag
@@ -258,6 +268,7 @@ module chiffchaff_tb;
     int       fill_out;
     int       wt_out;
     logic     wrong_port_copy;
+    logic     data_reads_held [2];
 
     // PHY
     read_t    phy_line [2];
@@ -279,6 +290,7 @@ module chiffchaff_tb;
     entry_t   check_queue [2][$];
     status_t  status_q [$];
     logic     faulted [2];
+    longint   line_out_cycle [2];
 
     // Fills and cache lines
     fill_t    fills [$];
@@ -1275,6 +1287,7 @@ module chiffchaff_tb;
       end
       line = sent[port].pop_front();
       lines_out++;
+      line_out_cycle[port] = cycle;
       if (cycle >= window_start && cycle < window_end) window_lines++;
 
       latency = int'(cycle - line.sampled_cycle);
@@ -1462,10 +1475,13 @@ module chiffchaff_tb;
     // Scheduler outputs
     //--------------------------------------------------------------------------
 
+    // Reads are issued whatever req_ready is, because the block drains only through them (interface
+    // specification, Scheduler and PHY obligations). A test may hold back one port's data reads while its fills
+    // go on
     function void issue_reads();
       read_t read;
       for (int p = 0; p < 2; p++) begin
-        while (issue_q[p].size() > 0 && issue_q[p][0].issue <= cycle) begin
+        while (!data_reads_held[p] && issue_q[p].size() > 0 && issue_q[p][0].issue <= cycle) begin
           read = issue_q[p].pop_front();
           read.ready = cycle + dram_latency[p];
           read_q[p].push_back(read);
@@ -2003,6 +2019,8 @@ module chiffchaff_tb;
         port_blocked[p] = 0;
         last_issue[p] = 0;
         read_extra[p] = 0;
+        data_reads_held[p] = 0;
+        line_out_cycle[p] = -1;
         dram_latency[p] = 4;
         phy_busy[p] = 0;
         drove_valid[p] = 0;
@@ -2312,6 +2330,8 @@ module chiffchaff_tb;
     m.wt_credit_hold = 0;
     m.port_blocked[0] = 0;
     m.port_blocked[1] = 0;
+    m.data_reads_held[0] = 0;
+    m.data_reads_held[1] = 0;
     drain(3000, calm);
     wait_core(40);
     if (!calm) m.fail("the block did not drain at the end of the run");
@@ -2801,6 +2821,63 @@ module chiffchaff_tb;
     wait_quiet(1500, "fill buffers");
   endtask
 
+  // The pool is whole once the block is quiet. Lookups miss on fresh lines of one port whose data reads the
+  // scheduler holds back, while their fills return and their credits come back, so each keeps its fill buffer
+  // until its data line has left the merge. The check queue (32), the miss entries (16, freed as the lines
+  // install) and the fill credits (4, returned within credit_delay_max) are then all short of zero, and the
+  // reservation rule stops acceptance at the edge after the lookup that takes the last buffer, so exactly
+  // FILL_BUFFERS are accepted and req_ready stays low until a data line is let go
+  task automatic pool_capacity(input logic port);
+    longint base;
+    longint full_cycle;
+    int extra;
+    int waited;
+    logic ready_seen;
+
+    wait_quiet(1000, $sformatf("before the pool probe on port %s", m.port_name(port)));
+    m.data_reads_held[port] = 1;
+    base = m.accepted_count;
+    extra = 3;
+    for (int n = 0; n < FILL_BUFFERS + extra; n++) m.push(m.make_lookup(m.fresh_key(port), m.below(16)));
+
+    // every buffer taken, with the fill credits coming back in between
+    waited = 0;
+    while (m.accepted_count - base < FILL_BUFFERS && waited < POOL_TAKE_LIMIT) begin
+      @(core_tick);
+      waited++;
+    end
+    full_cycle = m.cycle;
+
+    // nothing more while the lines fill, install and give back their credits and entries
+    ready_seen = 0;
+    for (int i = 0; i < SETTLE_CYCLES; i++) begin
+      @(core_tick);
+      if (m.req_ready === 1'b1 && !ready_seen) begin
+        ready_seen = 1;
+        m.fail($sformatf("req_ready high %0d edges after the pool probe on port %s reached %0d held lookups",
+                         m.cycle - full_cycle, m.port_name(port), m.accepted_count - base));
+      end
+    end
+    if (m.fills.size() != 0 || m.fill_out != 0)
+      m.fail($sformatf("bench: the pool probe on port %s still has %0d fills and %0d credits out, so the pool may not be what binds",
+                       m.port_name(port), m.fills.size(), m.fill_out));
+    if (m.accepted_count - base != FILL_BUFFERS)
+      m.fail($sformatf("%0d lookup misses of port %s accepted with their data held, where a pool of %0d fill buffers takes exactly %0d",
+                       m.accepted_count - base, m.port_name(port), FILL_BUFFERS, FILL_BUFFERS));
+
+    // the held lines free the pool, and the waiting lookups go in
+    m.data_reads_held[port] = 0;
+    wait_quiet(SETTLE_CYCLES + 200, $sformatf("pool probe on port %s", m.port_name(port)));
+    if (m.accepted_count - base != FILL_BUFFERS + extra)
+      m.fail($sformatf("pool probe on port %s: %0d of %0d lookups accepted after the release", m.port_name(port),
+                       m.accepted_count - base, FILL_BUFFERS + extra));
+  endtask
+
+  task automatic pool_probes();
+    pool_capacity(1'b0);
+    pool_capacity(1'b1);
+  endtask
+
   // Full queues and exhausted credits (R3, R6)
   task automatic run_queues();
     longint lines [$];
@@ -2885,6 +2962,7 @@ module chiffchaff_tb;
     wait_core(500);
     m.traffic_on = 0;
     wait_quiet(2000, "queues");
+    pool_probes();
   endtask
 
   // Wait at the port's PHY ticks until the line with this tag has been sampled whole
@@ -2987,6 +3065,87 @@ module chiffchaff_tb;
     m.watch_key = -1;
   endtask
 
+  // Port B's pending lookups hold the whole pool while port A leaves reset owing a resend for an updated line.
+  // Acceptance stays stopped and the resend waits until a port B data line frees a buffer, which it can only do
+  // because the scheduler goes on issuing port B's reads while req_ready is 0. The update is accepted before the
+  // reset with its fill in flight, whose buffer the reset frees for the last port B lookup, or during the reset
+  // after the drop window, where its line takes no buffer
+  task automatic resend_waits_for_pool(input logic update_in_reset);
+    longint key;
+    int slot;
+    longint base;
+    longint rise;
+    longint release_cycle;
+    longint freed_cycle;
+    int waited;
+    string what;
+
+    what = update_in_reset ? "resend for an update in the reset" : "resend for an update before the reset";
+    wait_quiet(1000, {"before the ", what});
+    key = m.fresh_key(1'b0);
+    slot = m.below(16);
+    watch_line(m.data_address(key, slot));
+    m.data_reads_held[1] = 1;
+
+    // a slow fill for the updated line, then port B takes the rest of the pool
+    if (!update_in_reset) begin
+      m.fill_extra_latency = 300;
+      m.push(m.make_update(key, slot));
+      wait_fills(m.fills_seen + 1, what);
+      m.fill_extra_latency = 0;
+    end
+    base = m.accepted_count;
+    for (int n = 0; n < FILL_BUFFERS - 1; n++) m.push(m.make_lookup(m.fresh_key(1'b1), m.below(16)));
+    wait_requests(POOL_TAKE_LIMIT, what);
+
+    // the last buffer goes to port B while port A is in reset
+    fork
+      pin_reset(0, 3 * RESET_CYCLES);
+      begin
+        while (!m.port_low[0] || m.cycle <= m.port_fall_cycle[0] + PORT_DROP_WINDOW + 1) @(core_tick);
+        if (update_in_reset) m.push(m.make_update(key, slot));
+        m.push(m.make_lookup(m.fresh_key(1'b1), m.below(16)));
+        while ((m.req_q.size() > 0 || m.presenting) && m.port_low[0]) @(core_tick);
+        if (m.req_q.size() > 0 || m.presenting)
+          m.fail($sformatf("%s: a port B lookup waited through the port A reset with a fill buffer free", what));
+      end
+    join
+    rise = m.port_rise_cycle[0];
+    if (m.accepted_count - base != FILL_BUFFERS + int'(update_in_reset))
+      m.fail($sformatf("%s: %0d requests accepted with port B's reads held, expected %0d", what,
+                       m.accepted_count - base, FILL_BUFFERS + int'(update_in_reset)));
+
+    // no buffer, so no resend and no acceptance
+    while (m.cycle < rise + PORT_SERVE_EDGE + SETTLE_CYCLES / 2) @(core_tick);
+    if (m.resend_sent)
+      m.fail($sformatf("%s: line %h sent its fill again while port B's lookups held all %0d fill buffers", what,
+                       m.watch_key, FILL_BUFFERS));
+
+    // port B's reads go out with req_ready low, and the first line that leaves frees a buffer for the resend
+    release_cycle = m.cycle;
+    m.data_reads_held[1] = 0;
+    waited = 0;
+    while (m.line_out_cycle[1] < release_cycle && waited < 100) begin
+      @(core_tick);
+      waited++;
+    end
+    freed_cycle = m.line_out_cycle[1];
+    if (freed_cycle < release_cycle) m.abort($sformatf("%s: no port B line left after its reads were let go", what));
+    while (!m.resend_sent && m.cycle < freed_cycle + RESEND_AFTER_FREE) @(core_tick);
+    if (!m.resend_sent)
+      m.fail($sformatf("%s: line %h sent no fill again within %0d edges of the first port B line leaving", what,
+                       m.watch_key, RESEND_AFTER_FREE));
+    expect_resend(what);
+
+    // the block drains, and the updated word is right
+    wait_quiet(RESEND_DRAIN_LIMIT, what);
+    m.push(m.make_lookup(key, slot));
+    m.push(m.make_lookup(key, m.below(16)));
+    m.push(m.make_status(1'b0));
+    wait_quiet(500, {what, ", lookups of the line"});
+    m.watch_key = -1;
+  endtask
+
   // Each port reset alone in mid-traffic and at each cycle of a line's crossing (R8, R9, S3, S5)
   task automatic run_port_reset();
     longint key;
@@ -2994,6 +3153,10 @@ module chiffchaff_tb;
 
     m.build_pool(2, 32);
     warm_up();
+
+    // resends behind a pool held by the other port
+    resend_waits_for_pool(1'b0);
+    resend_waits_for_pool(1'b1);
     m.traffic_fresh_pct = 5;
 
     for (int p = 0; p < 2; p++) begin
@@ -3085,6 +3248,7 @@ module chiffchaff_tb;
     end
     m.push(m.make_status(0));
     wait_quiet(500, "port reset status");
+    pool_probes();
   endtask
 
   // Core reset alone, with the ports, at the minimum length, and from a random start state (S5)
@@ -3167,6 +3331,7 @@ module chiffchaff_tb;
     for (int n = 0; n < 4; n++) m.push(m.make_lookup(lines[n], m.below(16)));
     m.push(m.make_status(0));
     wait_quiet(800, "port A released long after a core reset");
+    pool_probes();
   endtask
 
   // Tag mismatch, the faulted port and its reset (R8)
@@ -3724,6 +3889,7 @@ module chiffchaff_tb;
     end
     m.push(m.make_status(1'b0));
     wait_quiet(500, "dropped lookups");
+    pool_probes();
   endtask
 
   initial begin
