@@ -3,7 +3,7 @@ Chiffchaff-CSC design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and who
 worked concrete cases through it. Rows R1 to R13 are that review's findings. The architecture that came out of
-it was reviewed again in the same way, which gave rows S1 to S6. Row T1 was found by the testbench, rows M1 to
+it was reviewed again in the same way, which gave rows S1 to S6. Rows T1 to T3 were found by the testbench, rows M1 to
 M4 by the protocol models, and row M5 by reading the RTL. The fixes are part of the specification and the interface specification. Runs named
 ``+test=...`` are runs of the top-level testbench.
 
@@ -197,6 +197,25 @@ Testbench findings
      - moderate
      - One pool of eight fill buffers for both ports. The one-port stream is accepted at 1000 per kcycle.
      - ``+test=one_port``, ``+test=workload``
+   * - T2
+     - A buffer that the pool hands out while the port of its previous line is in reset had its reader count
+       cleared in that cycle, since the buffer still named the old port. A lookup of the other port that took it
+       was lost from the count, whose release then wrapped it, so the buffer stayed held for good, and a buffer
+       with a pending lookup could be taken again (wrong check words in a resend case).
+     - serious
+     - A buffer handed out in a cycle counts as its new port's from that cycle. The assertion
+       ``readers_never_wrap`` catches a lost reader.
+     - The pool-capacity probe at the end of ``+test=queues``, ``+test=port_reset``, ``+test=core_reset`` and
+       ``+test=model_cases``, which failed in three of them before the fix
+   * - T3
+     - The install stop counted only cycles in which every word was copied and a request of the line was in Q2
+       or Q3. Updates of one word in every cycle keep a copy from meeting a free bank cycle, so no such cycle
+       came, acceptance never stopped, and the line stayed installing for as long as the updates came. Hidden
+       until T2 was fixed, because lost buffers had spaced the updates.
+     - serious
+     - The stop counts every cycle of the install with a request of the line in Q2 or Q3, as the specification
+       gives it (section Install and victim choice).
+     - The install-hold case of ``+test=queues`` (updates only)
 
 Protocol model findings
 -----------------------
@@ -295,8 +314,9 @@ Rate change
      - A buffer is released when its line's install has finished and no lookup reads it. A port reset frees the
        buffers of the entries it frees, keeps those of installing lines, and a resend takes a new one. The
        counter assertion checks that the count never passes the pool's size.
-     - ``+test=port_reset``, ``+test=queues``. Open: no run ends with an assertion that all eight buffers are
-       free when the block is idle.
+     - ``+test=port_reset``, ``+test=queues``, and the pool-capacity probe at the end of the reset and queue
+       runs, which checks that exactly eight misses of one port are accepted with its data lines held (it found
+       row T2).
    * - C3
      - The pool adds flops and multiplexers, and the outline, cell count and ``ELASTIC_DEPTH`` rule were derived
        before it.
@@ -314,9 +334,10 @@ Rate change
        holds the whole pool with pending lookups, only its data lines free one, and a scheduler that stops
        port B's reads while ``req_ready`` is 0 would deadlock.
      - moderate
-     - Open. The scheduler's obligation to keep issuing reads while acceptance is stopped is stated only for
-       configuration writes and status reads.
-     - None yet
+     - The scheduler keeps issuing reads and returning credits whenever ``req_ready`` is 0 (interface
+       specification, section Scheduler and PHY obligations).
+     - ``+test=port_reset``: port B's lookups hold all eight buffers while a port A resend is due, before and
+       during the reset, and the resend leaves once port B's first line frees one
    * - C6
      - With one pool a fill line on the wrong port, or with a stale generation, could reach a buffer that holds
        another port's line.

@@ -111,6 +111,7 @@ module csc_fill_unit #(
   logic [FILL_BUFFERS-1:0][5:0]   readers;
   logic [FILL_BUFFERS-1:0][511:0] buffer_data;
   logic [FILL_BUFFERS-1:0]        port_down;
+  logic [FILL_BUFFERS-1:0]        allocated;
 
   // installer
   localparam logic [1:0] IDLE  = 2'd0;
@@ -133,9 +134,11 @@ module csc_fill_unit #(
   logic        push_armed;
   logic [3:0]  push_slot;
 
+  // A buffer handed out in this cycle belongs to its new port already, since a
+  // lookup of that port counts itself as a reader in the same cycle.
   always_comb begin
     for (int buffer = 0; buffer < FILL_BUFFERS; buffer++)
-      port_down[buffer] = ~port_up[buffer_port[buffer]];
+      port_down[buffer] = ~port_up[allocated[buffer] ? buffer_alloc_port : buffer_port[buffer]];
   end
 
   // The install starts from the first filled buffer of a port that is up after
@@ -168,7 +171,6 @@ module csc_fill_unit #(
   assign install_idle   = (phase == IDLE);
 
   // buffer state
-  logic [FILL_BUFFERS-1:0] allocated;
   logic [FILL_BUFFERS-1:0][1:0] taken;
   logic [FILL_BUFFERS-1:0] becomes_free;
   logic                    install_done;
@@ -395,7 +397,7 @@ module csc_fill_unit #(
       if (tag_write_request & tag_written)
         tag_done <= 1'b1;
       dirty <= dirty_next;
-      if (ready_to_validate & install_bound & ~install_hold)
+      if ((phase == RUN) & install_bound & ~install_hold)
         blocked <= blocked + 5'd1;
       else if (phase != RUN)
         blocked <= 5'd0;
@@ -482,5 +484,12 @@ module csc_fill_unit #(
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (q3_lookup && port_up[q3_port]) |-> (buffer_state[q3_buffer] != HELD)
                                         && ((buffer_state[q3_buffer] == FREE) || (buffer_port[q3_buffer] == q3_port)));
+
+  // a reader count never wraps, so no buffer is kept or freed early by a lost reader
+  for (genvar buffer = 0; buffer < FILL_BUFFERS; buffer++) begin : g_reader_checks
+    readers_never_wrap: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !port_down[buffer] |-> ({1'b0, readers[buffer]} + 7'(reader_added[buffer])
+                              >= 7'(reader_left[buffer][0]) + 7'(reader_left[buffer][1])));
+  end
 
 endmodule

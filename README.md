@@ -128,9 +128,6 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 - One mutant survives (`csc_req_in.sv`, the late entry release inverted in the entry check). It only acts when
   no miss entry is left, and at most 15 of 16 can be reserved (eight fill buffers and eight write-through
   entries, one of each kept in hand). The full-miss-queue case reaches 15.
-- Design review rows C2 (no run checks that every pool buffer is free when the block is idle) and C5 (a resend
-  can wait for the other port's data lines, and the scheduler's duty to keep reading is stated only for
-  configuration) are open.
 - CI takes about 48 minutes, over the 20 aimed at: sign-off's early check traces each functional port
   of the `shift` mode alone, because the shift constraints bound those ports with `set_max_delay`, and the
   specification gives them no budget in that mode. Dropping the bounds leaves 2,988 ports unconstrained, which
