@@ -2,8 +2,8 @@ include = "signoff/chiffchaff.limits.toml"
 design = "design.json"
 
 # The exception audit traces each of the 3,028 ports alone, before and after the exceptions, at
-# 74,000 cells: it needs more than the default time-outs
-patience = 3
+# 75,000 cells: one mode took close to three hours beside other runs, against the default hour
+patience = 4
 
 # The layout's build folder; a trial layout elsewhere is judged with -D flow=FOLDER
 [vars]
