@@ -21,42 +21,44 @@ faults`. The four timing-constraint checks ended in ERROR because the exception 
 finished after 60 minutes; the run shared the machine with a CI trial whose early check ran the same audits.
 `record` failed because the run was not started with `--record`, so `runs/signoff.csv` still holds the figures
 of signoff-2. The two open goals are listed in `signoff/pending`: streaming misses at 730 of at least 900
-requests per kcycle, and the die area at 34,362 um2 against 30,611. Open items that no sign-off check judges
-are listed at the end.
+requests per kcycle, and the die area at 34,362 um2 against 30,611. Since then the RTL has four fixes of port
+resets and the fill-buffer pool (run record bench-3), and its layout, route-7, passes our own checks but has
+not yet been through the whole sign-off. Open items that no sign-off check judges are listed at the end.
 
 ## Targets and results
 
-Figures name the commit of the layout they were measured on and the run record in `runs/`. Route-5 and
-signoff-3 are of the layout built from commit 11f8ca8. The rates of the fill-buffer pool against the frozen RTL
-are in run record rate-1.
+Figures name the commit of the layout they were measured on and the run record in `runs/`. Route-7 is the
+layout of commit beb20dd, whose RTL is that of 514bb5a (run record bench-3). Sign-off figures in brackets are
+of route-5 (commit 11f8ca8, run signoff-3), until the sign-off run of route-7 has ended. The rates of the
+fill-buffer pool against the frozen RTL are in run record rate-1.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup, func, SS with 5% OCV and uncertainty | 0 | +52.0 ps own extraction; +49.0 ps sign-off | 11f8ca8, route-5, signoff-3 |
-| Hold, func, FF | 0 | +13.7 ps own extraction; +13.6 ps sign-off | 11f8ca8, route-5, signoff-3 |
-| Shift mode at 10 ns, SS / FF | 0 | +135.9 / +13.7 ps own extraction | 11f8ca8, route-5 |
-| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 42.9 ps, 250.0 ps (`make clock-check`) | 11f8ca8, route-5 |
-| rclk_a, rclk_b insertion at SS | 150 ps | 113.1 / 112.5 ps (maximum, midway between early and late) | 11f8ca8, route-5 |
-| Capture data-minus-clock spread per port | 40 ps at every corner | A 23.9, B 23.0 ps at SS; 10.1, 10.0 ps at FF | 11f8ca8, route-5 |
+| Setup, func, SS with 5% OCV and uncertainty | 0 | +47.9 ps own extraction (+49.0 ps sign-off on route-5) | beb20dd, route-7 (11f8ca8, signoff-3) |
+| Hold, func, FF | 0 | +13.4 ps own extraction (+13.6 ps sign-off on route-5) | beb20dd, route-7 (11f8ca8, signoff-3) |
+| Shift mode at 10 ns, SS / FF | 0 | +118.3 / +13.4 ps own extraction | beb20dd, route-7 |
+| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 44.4 ps, 248.7 ps (`make clock-check`) | beb20dd, route-7 |
+| rclk_a, rclk_b insertion at SS | 150 ps | 118.3 / 116.6 ps (maximum, midway between early and late) | beb20dd, route-7 |
+| Capture data-minus-clock spread per port | 40 ps at every corner | A 26.4, B 23.6 ps at SS; 15.0, 10.9 ps at FF | beb20dd, route-7 |
 | Static IR drop per rail | 2% | VDD 1.34%, VSS 1.49% of 0.70 V at TT (9.4 and 10.4 mV) (sign-off `ir`) | 11f8ca8, signoff-3 |
 | Power on the workload run | none | 167 mW at TT (sign-off `power`, the macros' Liberty figure plus the specification's 2.5 and 1 mW each) | 11f8ca8, signoff-3 |
 | DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows; LVS traces metal only, ASAP7 has no deck) | 11f8ca8, signoff-3 |
-| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | 11f8ca8, route-5 |
-| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | 53.4% placed (54.9% routed, not judged), core 202.5 x 162.0 um | 11f8ca8, route-5 |
-| Die area (goal from RTL freeze) | at most 30,611 um2 | 34,362 um2, 206.6 x 166.3 um: open, the pool adds the area | 11f8ca8, route-5 |
-| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final`) | 11f8ca8, route-5 |
-| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,070 flops each (`make scan-shift`) | 11f8ca8, route-5 |
-| No control output unknown after reset, four-state | none | none, final and synthesized netlists (`make reset-x`) | 11f8ca8, route-5 |
-| SLVT share | at most 25% | 3.4% of 74,343 cells | 11f8ca8, route-5 |
-| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | 11f8ca8, signoff-3 |
-| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | 11f8ca8, signoff-3 |
-| Streaming misses per kcycle at 50 cycles (`+test=stream_miss`) | at least 900 | 730 (635 at 60 cycles, 390 at 100): open, the 32-entry check queues bind | 11f8ca8, signoff-3 |
-| Decoder lines per kcycle (workload) | at least 1000 | 1000 | 11f8ca8, signoff-3 |
-| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | 11f8ca8, signoff-3 |
-| Coverage, lines and branches | 90% | pass; 100%, 99.8% in the coverage run on the RTL of 7db502f | 11f8ca8, signoff-3 |
-| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 29 of 30, 20 of 20 | 11f8ca8, signoff-3 |
+| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | beb20dd, route-7 |
+| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | 53.3% placed (54.9% routed, not judged), core 202.5 x 162.0 um | beb20dd, route-7 |
+| Die area (goal from RTL freeze) | at most 30,611 um2 | 34,362 um2, 206.6 x 166.3 um: open, the pool adds the area (30,340 um2 at 60.7% utilization in a trial) | beb20dd, route-7 (5830763, outline-1) |
+| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final`) | beb20dd, route-7 |
+| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,070 flops each (`make scan-shift`) | beb20dd, route-7 |
+| No control output unknown after reset, four-state | none | none, final and synthesized netlists (`make reset-x`) | beb20dd, route-7 |
+| SLVT share | at most 25% | 4.3% of 74,220 cells | beb20dd, route-7 |
+| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | 514bb5a, bench-3 |
+| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | 514bb5a, bench-3 |
+| Streaming misses per kcycle at 50 cycles (`+test=stream_miss`) | at least 900 | 730 (635 at 60 cycles, 390 at 100): open, the 32-entry check queues bind | 514bb5a, bench-3 |
+| Decoder lines per kcycle (workload) | at least 1000 | 1000 | 514bb5a, bench-3 |
+| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | 514bb5a, bench-3 |
+| Coverage, lines and branches | 90% | 100% of 966 lines, 100% of 409 branches | 514bb5a, bench-3 |
+| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 29 of 30, 20 of 20 | 514bb5a, bench-3 |
 | Final netlist equal to the RTL | proof | equiv and rtl pass (259 of 63,075 points rest on random cycles) | 11f8ca8, signoff-3 |
-| Planned size | about 49,000 cells | 60,322 synthesized (corrected to about 60,000 for the pool), 74,343 routed with scan, tree and hold cells | 11f8ca8, route-5 |
+| Planned size | about 49,000 cells | 60,575 synthesized (corrected to about 60,000 for the pool), 74,220 routed with scan, tree and hold cells | beb20dd, route-7 |
 
 ## Layout of the repository
 
