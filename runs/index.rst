@@ -32,6 +32,7 @@ signoff-3   11f8ca8   sign-off (FAIL)   func       0 (+49)   0         +13.6 FF 
 signoff-3   11f8ca8   sign-off (FAIL)   shift      0 (+145)  0         +13.6 FF  -         0      -
 outline-1   5830763   final (GDS)       func       0 (+64)   0         +11.6 FF  -         0      -
 outline-1   5830763   final (GDS)       shift      0 (+125)  0         +11.6 FF  -         0      -
+audit-1     11f8ca8   constraints       -          -         -         -         -         -      -
 bench-3     514bb5a   bench, mutants    -          -         -         -         -         -      -
 route-7     beb20dd   final (GDS)       func       0 (+48)   0         +13.4 FF  -         0      -
 route-7     beb20dd   final (GDS)       shift      0 (+118)  0         +13.4 FF  -         0      -
@@ -40,5 +41,5 @@ route-7     beb20dd   final (GDS)       shift      0 (+118)  0         +13.4 FF 
 The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.
 
 Records: synth-1, place-1, bench-1, place-2, route-1, route-2, bench-2, signoff-1, route-3, signoff-2, rate-1,
-route-4, route-5, signoff-3, outline-1, bench-3,
-route-7 (one file each in this folder). ``signoff.csv`` holds the figures that signoff-2 recorded.
+route-4, route-5, signoff-3, outline-1, audit-1,
+bench-3, route-7 (one file each in this folder). ``signoff.csv`` holds the figures that signoff-2 recorded.

@@ -21,9 +21,10 @@ faults`. The four timing-constraint checks ended in ERROR because the exception 
 finished after 60 minutes; the run shared the machine with a CI trial whose early check ran the same audits.
 `record` failed because the run was not started with `--record`, so `runs/signoff.csv` still holds the figures
 of signoff-2. The two open goals are listed in `signoff/pending`: streaming misses at 730 of at least 900
-requests per kcycle, and the die area at 34,362 um2 against 30,611. Since then the RTL has four fixes of port
-resets and the fill-buffer pool (run record bench-3), and its layout, route-7, passes our own checks but has
-not yet been through the whole sign-off. Open items that no sign-off check judges are listed at the end.
+requests per kcycle, and the die area at 34,362 um2 against 30,611. The four checks passed when run alone on the same
+layout (run record audit-1, 136 minutes), and the configuration now allows the audit four hours. Since then
+the RTL has four fixes of port resets and the fill-buffer pool (run record bench-3), and its layout, route-7,
+passes our own checks but has not yet been through the whole sign-off. Open items that no sign-off check judges are listed at the end.
 
 ## Targets and results
 
