@@ -1,5 +1,5 @@
 bench-1: first sign-off bench run of the complete RTL
-====================================================
+=====================================================
 
 ``signoff run signoff/chiffchaff.toml --only lock,design,bench`` on commit 7f81538 with the first testbench:
 7 of 11 runs passed.

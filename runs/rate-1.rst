@@ -1,5 +1,5 @@
 rate-1: a pool of fill buffers for the rate, after RTL freeze
-============================================================
+=============================================================
 
 The RTL frozen at a50a294 met the rate target only for hits that alternate between the read ports. Two runs of
 the testbench, both on that RTL, showed why the architecture had to change after the freeze:

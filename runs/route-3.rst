@@ -1,5 +1,5 @@
 route-3: supply grid, one-corner ECO passes and read-port regions
-================================================================
+=================================================================
 
 Same RTL (a50a294), flow of commit d7c1f6f. Three changes follow from signoff-1 and route-2.
 
@@ -26,19 +26,19 @@ while the fast corner alone read -2.1 ps at ``wdb_in[311]``. The hold pass now s
 Each read port's rclk registers (FIFO words, their clock gates, write pointer and reset synchronizer) stand
 in an inclusive region 42 um wide above the port's capture rows. Port B's words had spread over 130 x 90 um.
 
-=================================  ================  ================  =======
-Figure                             grid 4, no region route-3           Limit
-=================================  ================  ================  =======
-rclk_a insertion, mid / late, SS   119.5 / 129.7 ps  121.7 / 133.9 ps  150 ps
-rclk_b insertion, mid / late, SS   137.7 / 150.2 ps  125.9 / 137.8 ps  150 ps
-Capture spread A / B, SS           26.4 / 22.8 ps    30.3 / 32.5 ps    40 ps
-Capture spread A / B, FF           11.7 / 9.6 ps     12.6 / 18.4 ps    40 ps
-core_clk skew / insertion, SS      44.1 / 228.1 ps   42.3 / 227.3 ps   80 / 350 ps
-func setup SS / hold FF            +72.9 / +14.5 ps  +98.1 / +5.6 ps   0
-shift setup SS / hold FF           +185.9 / +14.5    +214.3 / +11.5    0
-Cells, hold cells                  67,284 / 7,733    65,475 / 6,170
-Utilization                        54.9%             54.5%             53% +-2
-=================================  ================  ================  =======
+=================================  =================  ================  ===========
+Figure                             grid 4, no region  route-3           Limit
+=================================  =================  ================  ===========
+rclk_a insertion, mid / late, SS   119.5 / 129.7 ps   121.7 / 133.9 ps  150 ps
+rclk_b insertion, mid / late, SS   137.7 / 150.2 ps   125.9 / 137.8 ps  150 ps
+Capture spread A / B, SS           26.4 / 22.8 ps     30.3 / 32.5 ps    40 ps
+Capture spread A / B, FF           11.7 / 9.6 ps      12.6 / 18.4 ps    40 ps
+core_clk skew / insertion, SS      44.1 / 228.1 ps    42.3 / 227.3 ps   80 / 350 ps
+func setup SS / hold FF            +72.9 / +14.5 ps   +98.1 / +5.6 ps   0
+shift setup SS / hold FF           +185.9 / +14.5     +214.3 / +11.5    0
+Cells, hold cells                  67,284 / 7,733     65,475 / 6,170
+Utilization                        54.9%              54.5%             53% +-2
+=================================  =================  ================  ===========
 
 Router markers are 0 in both. Worse with the regions: rclk_a by 2 to 4 ps, hold at FF (still positive),
 and port B's capture spread, whose clock spread at the capture flops grew from 4 to 14.6 ps. The worst

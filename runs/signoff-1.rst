@@ -1,19 +1,19 @@
 signoff-1: first full sign-off run, on route-2
-=============================================
+==============================================
 
 The whole ``signoff run signoff/chiffchaff.toml`` (version 1.6d, ``-j 6``, 65 minutes) ran on the routed
 layout of route-2 (RTL a50a294, flow 2c2038b) with the crossings listed for the first time. Of 29 checks, 25
 passed, five had nothing to judge (frozen, antenna, rebuilt, levels, faults) and four failed.
 
-=========  =======================================================================================
-Check      Result
-=========  =======================================================================================
-structure  nine constant outputs (``fill_addr[5:0]``, ``wt_addr[1:0]``, ``fill_tag[7]``) and six unread
-           inputs (``req_addr[5:0]``), all fixed by the interface, not yet listed under ``[[allow]]``
-ir         16.2% on VDD, 13.4% on VSS (limit 2%), worst at the symbol banks in the middle
-drc        1,352 V6 spacing markers and 7 M7 width markers, all in the supply grid's M6-to-M8 via stacks
-record     no ``runs/signoff.csv`` yet
-=========  =======================================================================================
+==========================================================================================  =============================================================================================
+Check                                                                                       Result
+==========================================================================================  =============================================================================================
+structure                                                                                   nine constant outputs (``fill_addr[5:0]``, ``wt_addr[1:0]``, ``fill_tag[7]``) and six unread
+inputs (``req_addr[5:0]``), all fixed by the interface, not yet listed under ``[[allow]]``
+ir                                                                                          16.2% on VDD, 13.4% on VSS (limit 2%), worst at the symbol banks in the middle
+drc                                                                                         1,352 V6 spacing markers and 7 M7 width markers, all in the supply grid's M6-to-M8 via stacks
+record                                                                                      no ``runs/signoff.csv`` yet
+==========================================================================================  =============================================================================================
 
 The grid joined the M6 straps to the M8 straps directly, but both run east-west, so they met only where an
 M8 strap happened to lie over an M6 strap of its net. Those overlaps became via arrays along the whole strap,

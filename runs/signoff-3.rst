@@ -26,19 +26,19 @@ ports alone. ``record`` failed because the run was not started with ``--record``
 signoff-2's. ``goals`` is open with the two rows of ``signoff/pending`` (streaming misses 730 against 900, die
 area 34,362 against 30,611 um2). The other four goals pass.
 
-=====================================  ================  ================
-Figure                                 signoff-2         signoff-3
-=====================================  ================  ================
-RTL                                    a50a294           e4fd5a8 (pool)
-func setup SS / hold FF                +95.7 / +7.7 ps   +49.0 / +13.6 ps
-shift setup SS / hold FF               +223.7 / +10.9 ps +145.0 / +34.7 SS, +13.6 FF
-Static drop VDD / VSS                  1.48% / 1.83%     1.34% / 1.49%
-Power (TT, workload run)               165.5 mW          167 mW
-DRC windows judged                     64 of 320         72 of 357
-Mutants, all / control                 28 of 30, 18/20   29 of 30, 20 of 20
-Streaming misses per kcycle            210               730
-One port's hits per kcycle             (not run)         1000
-=====================================  ================  ================
+=====================================  =================  ===========================
+Figure                                 signoff-2          signoff-3
+=====================================  =================  ===========================
+RTL                                    a50a294            e4fd5a8 (pool)
+func setup SS / hold FF                +95.7 / +7.7 ps    +49.0 / +13.6 ps
+shift setup SS / hold FF               +223.7 / +10.9 ps  +145.0 / +34.7 SS, +13.6 FF
+Static drop VDD / VSS                  1.48% / 1.83%      1.34% / 1.49%
+Power (TT, workload run)               165.5 mW           167 mW
+DRC windows judged                     64 of 320          72 of 357
+Mutants, all / control                 28 of 30, 18/20    29 of 30, 20 of 20
+Streaming misses per kcycle            210                730
+One port's hits per kcycle             (not run)          1000
+=====================================  =================  ===========================
 
 The slack figures are the worst of sign-off's own timing reports (``timing/MODE/CORNER``). The drop is at a
 symbol bank's supply pin for VDD and at a tag macro's for VSS. Notes printed by the run: 259 of 63,075
