@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(CONSTRAINTS)
 REPORTS := $(BUILD)/reports
 
-.PHONY: signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
+.PHONY: ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
 .DELETE_ON_ERROR:
 
 all: place check-place
@@ -217,11 +217,19 @@ early: $(PLACED)
 model:
 	bash model/run_models.sh
 
-# Everything that a landing must pass, step by step, with a count at the end. The routed
-# steps run in make signoff.
-CI_STEPS := test bench place check-place equiv early
+# Everything that a landing must pass, step by step, with a count at the end. The sources'
+# checks and the placed design's run side by side, since neither reads the other's results.
+# The routed steps run in make signoff.
+CI_SOURCE_STEPS := test bench
+CI_PLACED_STEPS := place check-place equiv early
 ci:
-	@$(MAKE) --no-print-directory steps STEPS="$(CI_STEPS)"
+	@$(MAKE) --no-print-directory -j 2 ci-source ci-placed
+
+ci-source:
+	@$(MAKE) --no-print-directory steps STEPS="$(CI_SOURCE_STEPS)"
+
+ci-placed:
+	@$(MAKE) --no-print-directory steps STEPS="$(CI_PLACED_STEPS)"
 
 # The whole level from the sources to GDS, the sign-off run and our own checks of the layout
 SIGNOFF_STEPS := layout clock-check check-final scan-shift reset-x views check-views full-signoff

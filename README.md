@@ -101,17 +101,18 @@ verdict SIGNOFF PASS counts as signed off. `make model` also needs Rumur.
     make reset-x      # four-state reset of the final and synthesized netlists
     make views        # hand-off views; make check-views checks them, make keep-views renews views/
     make figures      # capture figures, clock insertion, scan chains, power and drop for the integration notes
-    make ci           # the test command that CI runs: test to early above, with a count at the end
+    make ci           # the test command that CI runs: test to early above, two chains side by side
     make signoff      # the routed level from a clean checkout: layout to reset-x above, the views and
                       # the whole sign-off run, which writes its figures to runs/signoff.csv
     make model        # protocol models (outside CI)
 
-CI (`.ci/run`) runs `make ci`: the reference model's tests and the read-port bench, sign-off's lock, design,
-bench, coverage and mutant checks, synthesis to detailed placement with its timing and congestion checks, the
-placement check script, equivalence of the placed netlist, and sign-off's early check of the placed DEF. The
-routed steps run in `make signoff`. CI on a clean checkout of commit 5830763 passed in 48 minutes. A trial at
-commit 8084076 took 14 minutes for the steps up to equivalence and 36 minutes for the early check, whose
-exception audit is most of the time (see the open items).
+CI (`.ci/run`) runs `make ci`, which runs two chains side by side: the reference model's tests, the read-port
+bench and sign-off's lock, design, bench, coverage and mutant checks; and synthesis to detailed placement with
+its timing and congestion checks, the placement check script, equivalence of the placed netlist, and sign-off's
+early check of the placed DEF. The routed steps run in `make signoff`. CI on a clean checkout of commit 5830763,
+with the two chains one after the other, passed in 48 minutes. A trial at commit 8084076 took 14 minutes for the
+steps up to equivalence and 36 minutes for the early check, whose exception audit is most of the time (see the
+open items), so side by side the early check sets the time. The side-by-side form has not been timed yet.
 
 A trial layout in another folder is built with `make layout BUILD=build/NAME` and judged with
 `signoff run signoff/chiffchaff.toml -D flow=build/NAME --only ... --out build/signoff/NAME`.
