@@ -10,7 +10,7 @@ at 1.0 GHz: about 60,000 cells at synthesis and 20 SRAM macros.
 
 ![Placed layout](runs/placed.png)
 
-The placed design of run route-5 (`make picture`, `flow/picture.tcl`): the sixteen symbol banks in facing
+The placed design of run route-7 (`make picture`, `flow/picture.tcl`): the sixteen symbol banks in facing
 pairs, the four tag macros stacked in the north-east, the two read ports' regions in the south-east, and the
 pins (red on M5 to the north and south, green on M4 to the east and west).
 
