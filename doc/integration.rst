@@ -7,8 +7,8 @@ ports and the duties of the scheduler and the PHY are in the interface specifica
 and its sizes, clocking and floorplan in the specification (Chiffchaff-CSC specification). These notes collect
 what the chip team needs to place, connect and time it.
 
-The figures below were printed by ``make figures`` from the routed layout of run route-5 (commit 11f8ca8), with
-power and drop from the sign-off run signoff-3 of the same layout, whose workload activity the power figure
+The figures below were printed by ``make figures`` from the routed layout of run route-7 (commit beb20dd), with
+power and drop from the sign-off run signoff-4 of the same layout, whose workload activity the power figure
 reuses. The script checks that the run judged the same DEF. The hand-off SDC figures come from
 ``make check-views``.
 
@@ -48,15 +48,15 @@ Liberty, and fails on any object that does not match or any file that the SDC so
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ps)   Hold (ps)
 ======  ======  ===========  ==========
-func    SS      +48.1        +35.4
-func    FF      +236.0       +13.7
-shift   SS      +135.9       +35.4
-shift   FF      +532.0       +13.7
+func    SS      +47.9        +32.9
+func    FF      +267.5       +13.4
+shift   SS      +118.3       +32.9
+shift   FF      +524.0       +13.4
 ======  ======  ===========  ==========
 
 On the layout of route-3, our own constraints read in the same way with the reference register gave the same
-setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On route-5 the flow's
-own report reads +52.0 ps at SS and sign-off +49.0 ps, each from its own extraction.
+setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On route-7 the flow's
+own report reads +47.9 ps at SS and sign-off +58.5 ps, each from its own extraction.
 
 Clocks
 ------
@@ -67,7 +67,7 @@ and keeps all three running while any reset is asserted. Every pin is on M5.
 ============  =========================  ======================================================================
 Clock         Pin                        What the top provides
 ============  =========================  ======================================================================
-``core_clk``  North edge, x = 93.7 um,   DDR5-8000 CK divided by four, 1.0 GHz (100 MHz in shift), balanced
+``core_clk``  North edge, x = 99.8 um,   DDR5-8000 CK divided by four, 1.0 GHz (100 MHz in shift), balanced
               among the request pins     with the controller's other blocks against the insertion below
 ``rclk_a``    South edge, x = 121.6 um,  The forwarded clock of PHY read port A, frequency-locked to
               among port A's data pins   ``core_clk`` with any phase and never faster, routed from the PHY
@@ -83,12 +83,12 @@ pins count too.
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``core_clk``  SS      207.1     227.8      250.0     42.9
-``core_clk``  FF      129.5     144.2      156.5     27.0
-``rclk_a``    SS      105.8     109.9      113.1     7.3
-``rclk_a``    FF      65.4      68.8       71.6      6.1
-``rclk_b``    SS      106.1     109.6      112.5     6.4
-``rclk_b``    FF      65.6      69.9       72.8      7.2
+``core_clk``  SS      204.3     225.0      248.7     44.4
+``core_clk``  FF      133.2     148.6      163.7     30.5
+``rclk_a``    SS      104.4     113.6      118.3     13.9
+``rclk_a``    FF      62.7      71.5       75.0      12.3
+``rclk_b``    SS      110.0     113.2      116.6     6.6
+``rclk_b``    FF      66.7      71.1       73.9      7.1
 ============  ======  ========  =========  ========  =========
 
 The read ports are timed at the pins against their own clock. Data must be valid at the block's pins from 350 ps
@@ -99,10 +99,10 @@ arrival at the clock pin from the rclk pin, over rising and falling data:
 ======  ======  ========  ========  ===========
 Port    Corner  Min (ps)  Max (ps)  Spread (ps)
 ======  ======  ========  ========  ===========
-A       SS      +29.8     +53.7     23.9
-A       FF      -1.3      +8.8      10.1
-B       SS      +31.6     +54.6     23.0
-B       FF      -1.0      +8.9      10.0
+A       SS      +27.0     +53.4     26.4
+A       FF      -4.6      +10.4     15.0
+B       SS      +29.0     +52.6     23.6
+B       FF      -5.4      +5.5      10.9
 ======  ======  ========  ========  ===========
 
 Every other port is timed from the mean ``core_clk`` arrival at the block's registers with the budgets of the
@@ -110,9 +110,9 @@ specification, section Port budgets. The constraints assume a BUFx2_ASAP7_75t_R 
 (BUFx4_ASAP7_75t_R on the clocks) and 4 fF on every output.
 
 The request, credit and write-data pins are buffered inside the block by HB4xp67 delay cells, which give their
-hold about 20 ps more at FF than a plain buffer. With them the hand-off SDC at FF reads at least +13.7 ps of
-hold on every path with the BUFx2 driver (route-5). The margin of the ``func`` model at FF without a driver was
-not measured on route-5.
+hold about 20 ps more at FF than a plain buffer. With them the hand-off SDC at FF reads at least +13.4 ps of
+hold on every path with the BUFx2 driver, and the ``func`` model at FF, written without drivers, reads +12.0 ps
+(route-7), so neither has negative slack against the block's own budgets.
 
 Resets
 ------
@@ -178,7 +178,7 @@ Ports                                  Mode    Exception and reason
 ``scan_out[*]``                        func    False path. The outputs follow functional flops and are only
                                                observed in shift. The timing-model writer drops exceptions
                                                that end at a port, so the ``func`` models still carry
-                                               clock-to-output arcs to ``scan_out`` (up to 497 ps at SS).
+                                               clock-to-output arcs to ``scan_out``.
 ``scan_in[*]``                         func    False path. With ``scan_en`` at 0 nothing that they carry is
                                                captured. The ``func`` models already have no arcs there.
 ``core_rst_n``, ``rclk_a_rst_n``,      both    Maximum delay of one core period (1,000 ps) without clock
@@ -202,18 +202,18 @@ The block's supply pins, ``VDD`` and ``VSS``, are its M9 straps, 1.6 um wide at 
 block, with M8 straps of the same size under them. The top is expected to continue its own M9 straps over
 them, so that every strap is fed along its whole length.
 
-On the workload run at TT (0.70 V) the block draws 167.8 mW, 240 mA on each rail. The cells draw 24.4 mW and
+On the workload run at TT (0.70 V) the block draws 167.9 mW, 240 mA on each rail. The cells draw 24.4 mW and
 the macros 143.5 mW, of which 44.0 mW is the specification's 2.5 mW for each symbol bank and 1 mW for each tag
 macro, added to the power in their Liberty, which is not that of a real memory. Sign-off reads 167.5 mW from
 its own extraction.
 
 The static drop figures assume that power with every M9 pin as a source along its whole length, and the kit's
-layer resistances as sign-off sets them (sign-off ``ir`` on route-5):
+layer resistances as sign-off sets them (sign-off ``ir`` in signoff-4):
 
 =====  =========  =================  ==================  ===================================================
 Rail   Drop (mV)  Share of 0.70 V    Share of 0.63 V     Place (um, M1)
 =====  =========  =================  ==================  ===================================================
-VDD    9.36       1.34%              1.49%               (165.8, 109.5), ``u_bank_array.g_bank[7].u_bank.u_macro``
+VDD    9.34       1.33%              1.48%               (165.8, 109.5), ``u_bank_array.g_bank[7].u_bank.u_macro``
 VSS    10.41      1.49%              1.65%               (145.3, 158.9), ``u_tag_array.g_way[0].u_ram.u_macro``
 =====  =========  =================  ==================  ===================================================
 

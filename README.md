@@ -14,36 +14,30 @@ The placed design of run route-7 (`make picture`, `flow/picture.tcl`): the sixte
 pairs, the four tag macros stacked in the north-east, the two read ports' regions in the south-east, and the
 pins (red on M5 to the north and south, green on M4 to the east and west).
 
-The block is not signed off. The whole sign-off run on the routed layout of route-5 (commit 11f8ca8, run
-signoff-3, `make signoff` after our own layout checks had passed) ended `SIGNOFF FAIL chiffchaff: 24 passed;
-failed: clocks, sdc, constrained, exceptions, record; open: goals; not applicable: frozen, antenna, levels,
-faults`. The four timing-constraint checks ended in ERROR because the exception audit of each mode had not
-finished after 60 minutes; the run shared the machine with a CI trial whose early check ran the same audits.
-`record` failed because the run was not started with `--record`, so `runs/signoff.csv` still holds the figures
-of signoff-2. The two open goals are listed in `signoff/pending`: streaming misses at 730 of at least 900
-requests per kcycle, and the die area at 34,362 um2 against 30,611. The four checks passed when run alone on the same
-layout (run record audit-1, 136 minutes), and the configuration now allows the audit four hours. Since then
-the RTL has four fixes of port resets and the fill-buffer pool (run record bench-3), and its layout, route-7,
-passes our own checks but has not yet been through the whole sign-off. Open items that no sign-off check judges are listed at the end.
+The block is not signed off. The whole sign-off run of the layout of route-7 (`make signoff` on a clean
+checkout of commit beb20dd, run signoff-4) ended `SIGNOFF OPEN chiffchaff (not signed off): 28 passed; open:
+goals; not applicable: frozen, antenna, levels, faults, record`. Every check passed except two goals, which are
+listed in `signoff/pending`: streaming misses at 730 of at least 900 requests per kcycle, and the die area at
+34,362 um2 against 30,611. Open items that no sign-off check judges are listed at the end.
 
 ## Targets and results
 
 Figures name the commit of the layout they were measured on and the run record in `runs/`. Route-7 is the
-layout of commit beb20dd, whose RTL is that of 514bb5a (run record bench-3). Sign-off figures in brackets are
-of route-5 (commit 11f8ca8, run signoff-3), until the sign-off run of route-7 has ended. The rates of the
-fill-buffer pool against the frozen RTL are in run record rate-1.
+layout of commit beb20dd, whose RTL is that of 514bb5a (run record bench-3), and signoff-4 is its whole
+sign-off run. The rates of the fill-buffer pool against the frozen RTL are in run record rate-1.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup, func, SS with 5% OCV and uncertainty | 0 | +47.9 ps own extraction (+49.0 ps sign-off on route-5) | beb20dd, route-7 (11f8ca8, signoff-3) |
-| Hold, func, FF | 0 | +13.4 ps own extraction (+13.6 ps sign-off on route-5) | beb20dd, route-7 (11f8ca8, signoff-3) |
-| Shift mode at 10 ns, SS / FF | 0 | +118.3 / +13.4 ps own extraction | beb20dd, route-7 |
+| Setup, func, SS with 5% OCV and uncertainty | 0 | +58.5 ps sign-off; +47.9 ps own extraction | beb20dd, signoff-4, route-7 |
+| Hold, func, FF | 0 | +12.7 ps sign-off; +13.4 ps own extraction | beb20dd, signoff-4, route-7 |
+| Shift mode at 10 ns, SS / FF | 0 | +122.7 / +12.7 ps sign-off; +118.3 / +13.4 ps own extraction | beb20dd, signoff-4, route-7 |
 | core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 44.4 ps, 248.7 ps (`make clock-check`) | beb20dd, route-7 |
 | rclk_a, rclk_b insertion at SS | 150 ps | 118.3 / 116.6 ps (maximum, midway between early and late) | beb20dd, route-7 |
 | Capture data-minus-clock spread per port | 40 ps at every corner | A 26.4, B 23.6 ps at SS; 15.0, 10.9 ps at FF | beb20dd, route-7 |
-| Static IR drop per rail | 2% | VDD 1.34%, VSS 1.49% of 0.70 V at TT (9.4 and 10.4 mV) (sign-off `ir`) | 11f8ca8, signoff-3 |
-| Power on the workload run | none | 167 mW at TT (sign-off `power`, the macros' Liberty figure plus the specification's 2.5 and 1 mW each) | 11f8ca8, signoff-3 |
-| DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows; LVS traces metal only, ASAP7 has no deck) | 11f8ca8, signoff-3 |
+| Static IR drop per rail | 2% | VDD 1.33%, VSS 1.49% of 0.70 V at TT (9.3 and 10.4 mV) (sign-off `ir`) | beb20dd, signoff-4 |
+| Power on the workload run | none | 167.5 mW at TT (sign-off `power`, the macros' Liberty figure plus the specification's 2.5 and 1 mW each) | beb20dd, signoff-4 |
+| Constraints, exceptions, port skew, clock slew | as specified | sdc, exceptions, constrained and clocks pass; core_clk port skew 18.0 ps at SS, clock slew 36.8 ps at TT | beb20dd, signoff-4 |
+| DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows; LVS traces metal only, ASAP7 has no deck) | beb20dd, signoff-4 |
 | Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | beb20dd, route-7 |
 | Outline: placed utilization, aspect | 53% +-2, 1.25:1 | 53.3% placed (54.9% routed, not judged), core 202.5 x 162.0 um | beb20dd, route-7 |
 | Die area (goal from RTL freeze) | at most 30,611 um2 | 34,362 um2, 206.6 x 166.3 um: open, the pool adds the area (30,340 um2 at 60.7% utilization in a trial) | beb20dd, route-7 (5830763, outline-1) |
@@ -51,14 +45,14 @@ fill-buffer pool against the frozen RTL are in run record rate-1.
 | Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,070 flops each (`make scan-shift`) | beb20dd, route-7 |
 | No control output unknown after reset, four-state | none | none, final and synthesized netlists (`make reset-x`) | beb20dd, route-7 |
 | SLVT share | at most 25% | 4.3% of 74,220 cells | beb20dd, route-7 |
-| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | 514bb5a, bench-3 |
-| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | 514bb5a, bench-3 |
-| Streaming misses per kcycle at 50 cycles (`+test=stream_miss`) | at least 900 | 730 (635 at 60 cycles, 390 at 100): open, the 32-entry check queues bind | 514bb5a, bench-3 |
-| Decoder lines per kcycle (workload) | at least 1000 | 1000 | 514bb5a, bench-3 |
-| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | 514bb5a, bench-3 |
-| Coverage, lines and branches | 90% | 100% of 966 lines, 100% of 409 branches | 514bb5a, bench-3 |
-| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 29 of 30, 20 of 20 | 514bb5a, bench-3 |
-| Final netlist equal to the RTL | proof | equiv and rtl pass (259 of 63,075 points rest on random cycles) | 11f8ca8, signoff-3 |
+| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | beb20dd, signoff-4 |
+| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | beb20dd, signoff-4 |
+| Streaming misses per kcycle at 50 cycles (`+test=stream_miss`) | at least 900 | 730 (635 at 60 cycles, 390 at 100): open, the 32-entry check queues bind | beb20dd, signoff-4 |
+| Decoder lines per kcycle (workload) | at least 1000 | 1000 | beb20dd, signoff-4 |
+| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | beb20dd, signoff-4 |
+| Coverage, lines and branches | 90% | 100% of 966 lines, 100% of 409 branches | beb20dd, signoff-4 |
+| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 29 of 30, 20 of 20 | beb20dd, signoff-4 |
+| Final netlist equal to the RTL | proof | equiv and rtl pass (260 of 63,075 points rest on random cycles) | beb20dd, signoff-4 |
 | Planned size | about 49,000 cells | 60,575 synthesized (corrected to about 60,000 for the pool), 74,220 routed with scan, tree and hold cells | beb20dd, route-7 |
 
 ## Layout of the repository
@@ -110,9 +104,9 @@ CI (`.ci/run`) runs `make ci`, which runs two chains side by side: the reference
 bench and sign-off's lock, design, bench, coverage and mutant checks; and synthesis to detailed placement with
 its timing and congestion checks, the placement check script, equivalence of the placed netlist, and sign-off's
 early check of the placed DEF. The routed steps run in `make signoff`. CI on a clean checkout of commit 5830763,
-with the two chains one after the other, passed in 48 minutes. A trial at commit 8084076 took 14 minutes for the
-steps up to equivalence and 36 minutes for the early check, whose exception audit is most of the time (see the
-open items), so side by side the early check sets the time. The side-by-side form has not been timed yet.
+with the two chains one after the other, passed in 48 minutes. A clean-checkout trial of the side-by-side form
+(`.ci/run` with an empty HOME, commit 6f7f16b) passed in 39 minutes while a whole sign-off run shared the
+machine. The early check sets that time: its exception audit is most of it (see the open items).
 
 A trial layout in another folder is built with `make layout BUILD=build/NAME` and judged with
 `signoff run signoff/chiffchaff.toml -D flow=build/NAME --only ... --out build/signoff/NAME`.
@@ -126,13 +120,14 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
   buffers (941, outside the specification's 32 entries).
 - The die is 34,362 um2 against the outline goal of 30,611 um2 that was derived at RTL freeze
   (`signoff/pending`). The pool of fill buffers raised the placed area from 15,479 to 17,480 um2, and the
-  outline follows from it at 53% and 1.25:1, 206.6 x 166.3 um.
-- The planned size of about 49,000 cells became about 60,000 with the pool (60,272 at synthesis), mostly in
+  outline follows from it at 53% and 1.25:1, 206.6 x 166.3 um. A trial at 60% utilization closed timing in
+  194.1 x 156.3 um (30,340 um2, run record outline-1), outside the specification's 53%.
+- The planned size of about 49,000 cells became about 60,000 with the pool (60,575 at synthesis), mostly in
   the multiplexers that let either port fill any buffer and let each merge and the install read any buffer.
 - One mutant survives (`csc_req_in.sv`, the late entry release inverted in the entry check). It only acts when
   no miss entry is left, and at most 15 of 16 can be reserved (eight fill buffers and eight write-through
   entries, one of each kept in hand). The full-miss-queue case reaches 15.
-- CI takes about 48 minutes, over the 20 aimed at: sign-off's early check traces each functional port
+- CI takes about 39 minutes, over the 20 aimed at: sign-off's early check traces each functional port
   of the `shift` mode alone, because the shift constraints bound those ports with `set_max_delay`, and the
   specification gives them no budget in that mode. Dropping the bounds leaves 2,988 ports unconstrained, which
   the early check fails.
@@ -144,6 +139,15 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
   to the cells' pins); the macros are black boxes in both.
 - The `func` timing models carry clock-to-`scan_out` arcs, because the model writer drops exceptions to
   ports; the top must false-path `scan_out` in `func`.
-- Release 1.0 has not been made: the block is not signed off while the two goals above are open, and the
-  release run (`signoff run --release`) was not run.
+
+## Release
+
+Release 1.0 has not been made. Its candidate is commit beb20dd: `make signoff` on a clean checkout gave
+`SIGNOFF OPEN` (run record signoff-4, figures in `runs/signoff.csv`), with the two goals above open, so the
+release run (`signoff run signoff/chiffchaff.toml --release`) was not started, since it fails on any open item.
+Since the last whole sign-off (signoff-3 on route-5), the RTL has four fixes of port resets and the fill-buffer
+pool (run record bench-3), the layout was rebuilt as route-7, and the four constraint checks that ended in ERROR
+there now pass with four hours allowed for the exception audit. Every figure in the table above comes from
+that commit or, for the bench, from its RTL, and the hand-off views in `views/` are the ones that signoff-4
+rebuilt and compared.
 
