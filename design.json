@@ -80,7 +80,7 @@
       "+test=core_reset",
       "+test=mismatch,config",
       "+test=latency",
-      "+test=stream_miss",
+      "+test=stream_miss,stream_burst",
       "+test=model_cases",
       "+test=one_port"
     ]

@@ -116,11 +116,18 @@ min = 1000
 figure = "bench_one_port_requests_per_kcycle"
 min = 1000
 
-# Streaming lookups at 50 cycles of read latency: one fill per 16 data lines on each
-# port and one tag bubble per install bound the rate at 941
+# Streaming lookups at 50 cycles of read latency, sequential data lines, issued as the
+# two x32 subchannels take reads: each port at most one 64-byte read every two cycles
+# (BL16 at 8000 MT/s), the ports side by side. One fill per 16 data lines on each port
+# and one tag bubble per install bound the rate at 941
 [[goal]]
 figure = "bench_stream_miss_requests_per_kcycle"
 min = 900
+
+# The same stream with each check line's sixteen lookups offered to its port in sixteen
+# cycles, twice the rate at which a subchannel takes reads: recorded, not bounded
+[[goal]]
+figure = "bench_stream_burst_requests_per_kcycle"
 
 [[goal]]
 figure = "bench_decoder_lines_per_kcycle"
@@ -130,8 +137,9 @@ min = 1000
 figure = "bench_max_read_latency_cycles"
 max = 8
 
-# Outline at RTL freeze: 53% of the placed area with scan flops, taps and macros
-# (15,479 um2), a 1.25:1 rectangle with 2 um margins, 195.1 x 156.9 um
+# Outline of the design with the shared fill-buffer pool: 53% of the placed area with
+# scan flops, taps and macros (17,480 um2), a 1.25:1 rectangle with margins of whole
+# sites and rows, 206.6 x 166.3 um (34,362 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 30611
+max = 34400

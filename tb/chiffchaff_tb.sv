@@ -353,6 +353,35 @@ module chiffchaff_tb;
     longint   replies_seen;
     longint   mismatches_seen;
 
+    // Streaming-miss counters, all inferred at the pins
+    logic     stream_stats;
+    logic     stream_paced;
+    logic     stream_window_on;
+    longint   paced_lookup_edge [2];
+    logic     new_miss;
+    int       buffer_lookups [longint];
+    longint   buffer_done [longint];
+    longint   buffer_of_tag [int];
+    logic     reserved_recent [2];
+    int       queue_used [2];
+    int       credits_used;
+    int       buffers_used;
+    longint   install_until;
+    longint   stat_edges;
+    longint   stat_queue_sum [2];
+    int       stat_queue_max [2];
+    longint   stat_fill_sum;
+    int       stat_fill_max;
+    longint   stat_buffer_sum;
+    int       stat_buffer_max;
+    longint   stat_offered;
+    longint   stat_low;
+    longint   stat_low_queue;
+    longint   stat_low_buffer;
+    longint   stat_low_credit;
+    longint   stat_low_install;
+    longint   stat_low_other;
+
     logic     req_ready_before;
     longint   accepted_at_release;
     longint   run_limit;
@@ -918,6 +947,8 @@ module chiffchaff_tb;
       read.ready = 0;
       issue_q[port].push_back(read);
 
+      new_miss = state == PORT_SERVED && state_of(key) == LINE_ABSENT;
+      if (stream_stats && state == PORT_SERVED) note_buffer_lookup(key, port, request.tag);
       if (state == PORT_SERVED) touch_line(key, request.must_hit);
     endfunction
 
@@ -971,7 +1002,16 @@ module chiffchaff_tb;
           fail($sformatf("request accepted while port %s still owes %0d fills sent again after its reset",
                          port_name(1'(p)), owed_fills(1'(p))));
 
+      // a subchannel takes one read every two cycles, and the paced stream must not ask more of a port
+      if (stream_paced && request.op == OP_LOOKUP) begin
+        if (paced_lookup_edge[request.port] == cycle - 1)
+          fail($sformatf("paced stream: lookups of port %s accepted at edges %0d and %0d", port_name(request.port),
+                         cycle - 1, cycle));
+        paced_lookup_edge[request.port] = cycle;
+      end
+
       accepted_count++;
+      new_miss = 0;
       case (request.op)
         OP_LOOKUP: accept_lookup(request);
         OP_UPDATE: accept_update(request);
@@ -1114,6 +1154,7 @@ module chiffchaff_tb;
         end
       end
       if (state_of(read.key) != LINE_PENDING) return;
+      install_until = (install_until > cycle ? install_until : cycle) + INSTALL_CYCLES;
       line_state[read.key] = LINE_PRESENT;
       line_delivered[read.key] = cycle;
       set = line_set(read.key);
@@ -1305,6 +1346,7 @@ module chiffchaff_tb;
       if (ok) begin
         word = check_queue[port][0].word;
         void'(check_queue[port].pop_front());
+        if (stream_stats) note_buffer_release(port, line.tag);
       end else begin
         word = 0;
         mismatches_seen++;
@@ -1330,6 +1372,97 @@ module chiffchaff_tb;
           end
         end
       end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Streaming-miss counters
+    //--------------------------------------------------------------------------
+
+    // A line's fill buffer is counted from its first lookup's acceptance until the data line of the last lookup
+    // accepted while it waited for its fill has left the decoder port. The block counts freed buffers through a
+    // register, so the buffer is still held for req_ready at the edge after that line's dec_valid
+    function void note_buffer_lookup(input longint key, input logic port, input logic [7:0] tag);
+      if (new_miss) buffer_lookups[key] = 0;
+      if (!buffer_lookups.exists(key)) return;
+      buffer_lookups[key]++;
+      buffer_of_tag[{23'd0, port, tag}] = key;
+    endfunction
+
+    function void note_buffer_release(input logic port, input logic [7:0] tag);
+      longint key;
+      if (!buffer_of_tag.exists({23'd0, port, tag})) return;
+      key = buffer_of_tag[{23'd0, port, tag}];
+      buffer_of_tag.delete({23'd0, port, tag});
+      buffer_lookups[key]--;
+      if (buffer_lookups[key] == 0) buffer_done[key] = cycle;
+    endfunction
+
+    function void clear_stream_stats();
+      stat_edges = 0;
+      stat_fill_sum = 0;
+      stat_fill_max = 0;
+      stat_buffer_sum = 0;
+      stat_buffer_max = 0;
+      stat_offered = 0;
+      stat_low = 0;
+      stat_low_queue = 0;
+      stat_low_buffer = 0;
+      stat_low_credit = 0;
+      stat_low_install = 0;
+      stat_low_other = 0;
+      for (int p = 0; p < 2; p++) begin
+        stat_queue_sum[p] = 0;
+        stat_queue_max[p] = 0;
+      end
+    endfunction
+
+    // req_ready at this edge was set from what the acceptances up to the previous edge left, so a cycle in
+    // which the offered request waited is put down to the counts taken then
+    function void stream_sample(input logic accepted);
+      longint freed [$];
+      int pending;
+      logic queue_full;
+      logic cause;
+
+      if (stream_window_on && req_valid === 1'b1) begin
+        stat_offered++;
+        if (req_ready !== 1'b1) begin
+          stat_low++;
+          queue_full = queue_used[0] >= CHECK_QUEUE_DEPTH || queue_used[1] >= CHECK_QUEUE_DEPTH;
+          if (queue_full) stat_low_queue++;
+          if (buffers_used >= FILL_BUFFERS) stat_low_buffer++;
+          if (credits_used >= FILL_CREDITS) stat_low_credit++;
+          cause = queue_full || buffers_used >= FILL_BUFFERS || credits_used >= FILL_CREDITS;
+          if (!cause && cycle <= install_until) stat_low_install++;
+          else if (!cause) stat_low_other++;
+        end
+      end
+
+      // a request that sends no fill holds its credit and buffer over this edge and the next
+      reserved_recent[1] = reserved_recent[0];
+      reserved_recent[0] = accepted && !new_miss;
+      freed.delete();
+      foreach (buffer_done[key]) if (cycle > buffer_done[key]) freed.push_back(key);
+      foreach (freed[i]) begin
+        buffer_lookups.delete(freed[i]);
+        buffer_done.delete(freed[i]);
+      end
+      pending = 0;
+      for (int i = 0; i < 8; i++) if (due_kind[i] == DUE_MUST || due_kind[i] == DUE_MAY) pending++;
+      credits_used = fill_out + pending + int'(reserved_recent[0]) + int'(reserved_recent[1]);
+      buffers_used = buffer_lookups.num() + int'(reserved_recent[0]) + int'(reserved_recent[1]);
+      for (int p = 0; p < 2; p++) queue_used[p] = check_queue[p].size();
+
+      if (!stream_window_on) return;
+      stat_edges++;
+      for (int p = 0; p < 2; p++) begin
+        stat_queue_sum[p] += queue_used[p];
+        if (queue_used[p] > stat_queue_max[p]) stat_queue_max[p] = queue_used[p];
+      end
+      stat_fill_sum += fills.size();
+      if (fills.size() > stat_fill_max) stat_fill_max = fills.size();
+      stat_buffer_sum += buffer_lookups.num();
+      if (buffer_lookups.num() > stat_buffer_max) stat_buffer_max = buffer_lookups.num();
     endfunction
 
     //--------------------------------------------------------------------------
@@ -1464,6 +1597,7 @@ module chiffchaff_tb;
         end
       end
 
+      if (stream_stats) stream_sample(accepted);
       issue_reads();
       traffic_step();
       drive_request(accepted);
@@ -1986,6 +2120,18 @@ module chiffchaff_tb;
       window_start = -1;
       window_end = -1;
       window_lines = 0;
+      stream_stats = 0;
+      stream_paced = 0;
+      stream_window_on = 0;
+      paced_lookup_edge[0] = -10;
+      paced_lookup_edge[1] = -10;
+      install_until = -1;
+      reserved_recent[0] = 0;
+      reserved_recent[1] = 0;
+      credits_used = 0;
+      buffers_used = 0;
+      queue_used[0] = 0;
+      queue_used[1] = 0;
       capacity_checks = 0;
       fills_seen = 0;
       wts_seen = 0;
@@ -3472,9 +3618,14 @@ module chiffchaff_tb;
     m.traffic_on = 0;
   endtask
 
-  // Streaming lookups that miss once per check line, at a long read latency (R1, R4, R5, S6)
-  task automatic stream_window(input int latency, input string figure);
+  // Streaming lookups that miss once per check line, at a long read latency (R1, R4, R5, S6). The paced form
+  // offers them as the two subchannels take reads: check lines n and n + 1 go side by side on their two ports
+  // (n.0, (n + 1).0, n.1, (n + 1).1 and so on), so each port gets one lookup every two cycles at most. The burst
+  // form gives each check line its sixteen lookups back to back
+  task automatic stream_window(input int latency, input string figure, input logic paced, input string label);
+    logic [43:0] start;
     logic [43:0] addr;
+    longint index;
     longint offered0;
     longint accepted0;
     longint end_cycle;
@@ -3482,34 +3633,70 @@ module chiffchaff_tb;
 
     m.dram_latency[0] = latency;
     m.dram_latency[1] = latency;
-    addr = {28'(m.random64()), 16'h0};
+    start = {28'(m.random64()), 16'h0};
+    addr = start;
+    index = 0;
+    m.stream_paced = paced;
     end_cycle = m.cycle + 1400;
     while (m.cycle < end_cycle) begin
       while (m.req_q.size() < 4) begin
         request = m.blank_request();
         request.op = OP_LOOKUP;
+        if (paced) addr = start + 44'((index / 32) * 2048 + (index % 2) * 1024 + ((index % 32) / 2) * 64);
         request.addr = addr;
         request.port = addr[10];
         m.push(request);
         addr = addr + 44'd64;
+        index++;
       end
       if (m.cycle == end_cycle - 1000) begin
         offered0 = m.offered_count;
         accepted0 = m.accepted_count;
+        m.clear_stream_stats();
+        m.stream_window_on = 1;
       end
       @(core_tick);
     end
+    m.stream_window_on = 0;
     $display("FIGURE %s %0d", figure,
              (m.accepted_count - accepted0) * 1000 / (m.offered_count > offered0 ? m.offered_count - offered0 : 1));
+    if (label != "") stream_report(label, latency);
+  endtask
+
+  // Occupancy as the bench sees it at the pins, with a check-queue entry counted until its line's dec_valid
+  task automatic stream_report(input string label, input int latency);
+    longint edges;
+    edges = m.stat_edges > 0 ? m.stat_edges : 1;
+    $display("INFO %s at %0d cycles: check-queue occupancy mean/max port A %.1f/%0d, port B %.1f/%0d",
+             label, latency, real'(m.stat_queue_sum[0]) / real'(edges), m.stat_queue_max[0],
+             real'(m.stat_queue_sum[1]) / real'(edges), m.stat_queue_max[1]);
+    $display("INFO %s at %0d cycles: fills in flight mean/max %.1f/%0d, fill buffers held mean/max %.1f/%0d",
+             label, latency, real'(m.stat_fill_sum) / real'(edges), m.stat_fill_max,
+             real'(m.stat_buffer_sum) / real'(edges), m.stat_buffer_max);
+    $display("INFO %s at %0d cycles: req_ready low in %0d of %0d offered cycles, check queue full %0d, fill buffers held %0d, fill credits held %0d, install under way %0d, none of these %0d",
+             label, latency, m.stat_low, m.stat_offered, m.stat_low_queue, m.stat_low_buffer, m.stat_low_credit,
+             m.stat_low_install, m.stat_low_other);
   endtask
 
   // The 60 and 100 cycle streams are for information and have no goal
   task automatic run_stream_miss();
-    stream_window(50, "stream_miss_requests_per_kcycle");
-    wait_quiet(1500, "stream at 50 cycles");
-    stream_window(60, "stream_miss_60_requests_per_kcycle");
-    wait_quiet(1500, "stream at 60 cycles");
-    stream_window(100, "stream_miss_100_requests_per_kcycle");
+    m.stream_stats = 1;
+    stream_window(50, "stream_miss_requests_per_kcycle", 1, "stream_miss");
+    wait_quiet(1500, "paced stream at 50 cycles");
+    stream_window(60, "stream_miss_60_requests_per_kcycle", 1, "");
+    wait_quiet(1500, "paced stream at 60 cycles");
+    stream_window(100, "stream_miss_100_requests_per_kcycle", 1, "");
+    wait_quiet(1500, "paced stream at 100 cycles");
+    m.stream_paced = 0;
+    m.stream_stats = 0;
+  endtask
+
+  // Sixteen lookups of a check line in consecutive cycles, twice what a subchannel takes
+  task automatic run_stream_burst();
+    m.stream_stats = 1;
+    stream_window(50, "stream_burst_requests_per_kcycle", 0, "stream_burst");
+    wait_quiet(1500, "burst stream");
+    m.stream_stats = 0;
   endtask
 
   // Lines of the protocol models' cases (set 0, port A, slots 0 and 1 of one line)
@@ -3979,6 +4166,7 @@ module chiffchaff_tb;
       "config": run_config();
       "latency": run_latency();
       "stream_miss": run_stream_miss();
+      "stream_burst": run_stream_burst();
       "model_cases": run_model_cases();
       "one_port": run_one_port();
       default: m.fail($sformatf("unknown test %s", name));
