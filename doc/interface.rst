@@ -31,7 +31,7 @@ Name                   Value    Meaning
 ``FILL_LATENCY``       5        Edges from a missing request's acceptance to its fill request
 ``FILL_CREDITS``       4        Fill credits held by the block after core reset
 ``WT_CREDITS``         8        Write-through credits held by the block after core reset
-``ELASTIC_DEPTH``      5        Beats per read-port FIFO, a top-level parameter accepted from 4 to 7
+``ELASTIC_DEPTH``      4        Beats per read-port FIFO, a top-level parameter accepted from 4 to 7
 ``FILL_BUFFERS``       8        Fill buffers, one pool shared by both read ports
 Check-queue depth      32       Lookups waiting for their data, per read port
 Miss entries           16       Missing lines and the updated slots of missing lines
@@ -317,7 +317,10 @@ Update               One miss entry, one fill credit, one fill buffer, one write
 A lookup or update that hits gives back its miss entry, fill credit and fill buffer in the cycle after its
 acceptance, so it holds them over its acceptance edge and the next. So does a request whose line is already
 missing or being installed, or was missed by a request accepted one or two edges earlier: it will send no fill,
-so it gives back its fill credit and fill buffer in that cycle, and a lookup its miss entry as well. Every other
+so it gives back its fill credit and fill buffer in that cycle, and a lookup its miss entry as well. A lookup
+accepted at edge *k* whose line waits for its fill line in the next cycle, which holds from the fourth edge after
+the line's first miss until the fill line is taken from the port, gives back its miss entry, fill credit and
+fill buffer in its acceptance cycle, so it holds them over edge *k* alone. Every other
 request gives back what it turns out not to need one cycle later, at the end of Q2. A missing line holds one miss entry, which also holds
 its first updated slot, and one more entry for each further slot that an update changes, so a line with *k*
 updated slots holds one entry if *k* is 0 and *k* entries otherwise. Updates to a slot that already has an
@@ -338,7 +341,9 @@ A request that is offered while ``req_ready`` is 0 is not lost, it simply waits 
 fill buffer beyond their acceptance cycle and the next, so a stream of lookups and updates that hit is
 accepted at one per cycle on one port's lines as well as on both, as long as the port returns its data lines
 as fast as its lookups arrive. Lookups that stream through check lines, missing once per check line, are
-limited by the check queues at long read latencies (the specification, section Rate and sizes).
+accepted at up to 16 in 17 cycles when they come as the scheduler issues reads (see Scheduler and PHY
+obligations). At read latencies well over 50 cycles the check queues limit them (the specification, section
+Rate and sizes).
 
 Fills
 -----
@@ -541,6 +546,14 @@ own pin rises, with the outcomes of the table above. Two port resets are indepen
 
 Scheduler and PHY obligations
 -----------------------------
+
+The scheduler sends a lookup when it issues the data line's DRAM read, on the port of the line's subchannel
+(addr[10]). A subchannel takes one 64-byte read every two core cycles, so each port gets at most one lookup every
+two cycles. To reach one request per cycle, the scheduler keeps both subchannels busy and alternates the request
+port between them. A stream through consecutive check lines then reads lines *n* and *n* + 1 side by side, one
+on each port. The check queue of 32 entries covers 64 cycles from a lookup's acceptance to its data line at that
+rate. A scheduler that sends one port more than one lookup every two cycles gains nothing, because the port's
+data lines still come one every two cycles, and the lookups then wait in the check queue.
 
 The block's answers are correct only when the scheduler and the PHY keep these rules.
 

@@ -51,7 +51,9 @@ is reserved at acceptance, so nothing after Q0 stalls.
 Stage  Work
 =====  =========================================================================================================
 Q0     Request register at the north pins, op decode, drop checks (port, tag bit 7, port state), tag macro
-       read of all four ways at the request's set, byte mask and first XOR level of the parity
+       read of all four ways at the request's set, byte mask and first XOR level of the parity, compare of a
+       lookup's line with the miss entries that wait for their fill, with the return of such a lookup's miss
+       entry, fill credit and fill buffer
 Q1     Tag compare at the end of the cycle, with the return of a hit's miss entry, fill credit and fill buffer,
        and of the fill credit and fill buffer of a request that joins a missing line,
        second XOR level to the 32-bit parity, address compare against the miss queue and the requests in Q2
@@ -144,7 +146,8 @@ the block to 60,272 cells at depth 4, 60,928 at 5 and 62,434 at 7, so the depth 
 still covers the crossing (see Read path). The pool costs more in multiplexers than in flops: each of the
 eight buffers can be loaded from either port, each port's merge selects one word of 128, and the install
 reads a 64-bit word from any buffer. The registers grew from 18,035 to 19,776. The planned size is therefore
-about 60,000 cells, and nothing was added to reach it or cut to stay under it.
+about 60,000 cells, and nothing was added to reach it or cut to stay under it. The Q0 compare that lets
+joining lookups take no fill buffer (run record bench-4) added 1,379 cells, for 61,954 at synthesis.
 
 Misses, fills and ordering
 --------------------------
@@ -161,6 +164,17 @@ missing line, which Q1 sees as a compare hit on the line's live entries or as a 
 or Q3 that did not hit (a dropped lookup never leaves Q0), except that an update keeps its entry because it may need one for a new slot. Any other
 request returns what it will not use at the end of Q2. What
 this costs in rate is worked out in Rate and sizes.
+
+A lookup whose line already waits for its fill returns its miss entry, fill credit and fill buffer one cycle
+earlier, in Q0, so it takes nothing but its check-queue entry. Q0 compares the lookup's line with the head
+entries that wait for their fill line. Such a line stays missing until the lookup's Q2 compare, because it
+becomes valid only after its fill is taken, the tag is written in a bubble and the eight words are copied. A
+port reset does not free the entry in between either. The lookup was not dropped, so its port is up in its Q0
+cycle, and from Q1 on its own compare protects the entry as for any request that found the line missing. The
+entry is written in Q3 of the line's first miss, so the lookups of a line accepted four or more edges after its
+first miss, and before its fill is taken, use this path. Updates keep the Q1 rule because an update may need an
+entry for a new slot. Two assertions in the miss queue check that such a lookup joins in Q1 and never allocates
+or sends a fill.
 
 Miss entries. The first request that misses a line takes the line's head entry, whose index and generation
 form the fill tag. If that request is an update, the head entry also holds its slot and folded parity. An
@@ -408,43 +422,78 @@ two acceptance edges (*k* and *k* + 1) and ``req_ready`` keeps one unit of every
 so a hit stream holds at most three fill buffers, three fill credits and three miss entries, wherever it goes.
 A stream of lookups alone on one port is bounded by the port, which returns a line every two cycles.
 
-A stream of lookups that reads data lines in address order misses once per check line, and the other fifteen
-lookups of the line join its miss. Each install takes one tag bubble, so such a stream is bounded at 16 requests
-in 17 cycles, 941 per kcycle, if nothing else binds. Consecutive check lines alternate between the ports, so
-each port sees a burst of sixteen lookups every 34 cycles and has to return seventeen lines in that time.
+Streaming misses. The scheduler looks up a data line's check bytes when it issues the line's DRAM read. Each
+x32 subchannel takes one 64-byte read (BL16 at 8000 MT/s) every 2 ns, which is two core cycles, so a scheduler
+that reads data lines in address order gives each port at most one lookup every two cycles. To keep both
+subchannels busy it reads two check lines side by side. While check line *n*'s sixteen data lines go to its
+port, those of line *n* + 1 go to the other port, and the request port carries one lookup a cycle, alternating
+between the ports (*n*.0, (*n* + 1).0, *n*.1, (*n* + 1).1 and so on). The testbench's ``+test=stream_miss``
+issues lookups in this order and checks that no port is given two in consecutive cycles.
 
-Fill buffers. A line's buffer is taken in Q3 of its first lookup and released when the last of its sixteen
-lookups has left the merge. With a read latency of *L* cycles the fill comes back about 5 + *L* cycles after
-acceptance, the sixteen data lines follow at one line every two cycles on the port, and the last of them leaves
-the merge about 7 cycles after its second beat, so a buffer is held for about *L* + 45 cycles, 95 at 50 cycles
-of latency. With a new line every 17 cycles that keeps five or six buffers busy. The reservations add at most
-three more, because a lookup that joins a missing line gives its buffer and credit back in Q1 like a hit (see
-Misses, fills and ordering). With joins released in Q1 the four fill credits are enough: a stream holds three
-for the pipeline and one from each fill request until the scheduler returns it, which our testbench does after
-1 to 3 cycles. Without that release the credits held the stream to 721 per kcycle whatever the pool.
+Such a stream misses once per check line, and the other fifteen lookups of the line join its miss. Each install
+takes one tag bubble, so the stream is bounded at 16 requests in 17 cycles, 941 per kcycle, if nothing else
+binds. Each port then gets sixteen lookups every 34 cycles, and it returns their data lines at the rate at which
+they were issued.
 
 Check queues. The specification fixes 32 entries a port. A lookup's entry is reserved at acceptance and held
-until its data line leaves the merge, which for the *i*-th lookup of a check line is about *L* + 15 + *i*
-cycles later, 65 to 80 cycles at 50 cycles of latency. A port gets sixteen lookups every 34 cycles, so on
-average it holds about 34 entries in such a stream, more than it has, and the check queues bind before the
-fill buffers do. With 32 entries the stream is accepted at 730 per kcycle once the pool has eight or more
-buffers, and at 941 only with 40 entries and ten buffers, which the 32-entry queue rules out. The pool has
-eight buffers, the smallest size at which the buffers no longer bind, shared by both ports because a
-one-port stream may need all of them on one port.
+until its data line leaves the merge. The scheduler reads the data at the earliest ``FILL_LATENCY`` + 1 cycles
+after acceptance, the line comes back *L* cycles later, and it leaves the merge about 7 cycles after its second
+beat, so an entry lives about *L* + 15 cycles. At 50 cycles of latency that is 65 cycles, and sixteen lookups
+every 34 cycles keep about 16 x 65 / 34 = 31 entries a port busy, just under the 32 that the port has. The
+32 entries cover 64 cycles at one lookup every two cycles, which is why the queues bind from a latency of about
+50 cycles up.
 
-The testbench's streaming-miss run measured these sizes (measurement builds, run record rate-1):
+Fill buffers. A line's buffer is taken in Q3 of its first lookup and released when the last of its sixteen
+lookups has left the merge. The last lookup is accepted about 30 cycles after the first, so the buffer is held
+for about *L* + 45 cycles, 95 at 50 cycles of latency. With a new line every 17 cycles that keeps five or six
+buffers busy, and the lines come in pairs, so six are held at the peak. The pool has eight. Every request also
+reserves a buffer at acceptance. A lookup that joins a line whose fill is in flight gives its buffer back in
+Q0, before its compare could make the next request wait, and only the second lookup of each line, which
+follows the first by two edges and finds its miss not yet in an entry, holds one until Q1 (see Misses, fills
+and ordering). With the joins released only in Q1, every lookup held a buffer over two edges, two buffers were
+always reserved in the stream, and the pool bound it at 789 per kcycle. The four fill credits are enough: a
+stream holds at most three for the pipeline and one from each fill request until the scheduler returns it,
+which our testbench does after 1 to 3 cycles.
 
-=============================================  ===============  ===============  ===============
-Streaming misses, requests per kcycle          50 cycles        60 cycles        100 cycles
-=============================================  ===============  ===============  ===============
-Two buffers per port, 32 entries (a50a294)     210              210              174
-Pool of 6, joins released in Q1, 32 entries    667              622              404
-Pool of 8, joins released in Q1, 32 entries    730              635              390
-Pool of 10, joins released in Q1, 40 entries   941              869              614
-=============================================  ===============  ===============  ===============
+The testbench measured the paced stream at 50 cycles (run record bench-4):
 
-The goal of 900 at 50 cycles is therefore not met with the specified check queues. The figures at 60 and 100
-cycles are given for information.
+=============================================  ============  ============  =======================
+Paced streaming misses at 50 cycles            Mean          Most          Run
+=============================================  ============  ============  =======================
+Check-queue entries in use, each port          29.5          31            ``+test=stream_miss``
+Lines holding a fill buffer                    5.6           6             ``+test=stream_miss``
+Fills requested and not yet returned           3.1           4             ``+test=stream_miss``
+=============================================  ============  ============  =======================
+
+``req_ready`` was low in 85 of the 1,000 offered cycles. 57 of them are the installs' tag bubbles, one for each
+check line. The other 28 come once for each new pair of lines, right after its first two lookups on each port:
+the pair's two misses and its two second lookups, which still hold theirs until Q1, take the last fill buffer
+and fill credit for one edge.
+
+Burst form. The testbench also offers each check line's sixteen lookups to its port in sixteen consecutive
+cycles and then none for eighteen (``+test=stream_burst``). That is twice the rate at which a subchannel takes
+reads, so no scheduler issues it, and it is recorded without a bound. The port still returns one line every two
+cycles, so the *i*-th lookup of a check line waits *i* cycles longer than its data needs, and its entry lives
+about *L* + 15 + *i* cycles, 65 to 80 at 50 cycles of latency. A port then holds about 34 entries on average,
+more than it has, and the check queues bind. In that run the queues were full in 225 of the 270 cycles in which
+``req_ready`` was low, with at most five lines holding a buffer. The burst form would need about 40 entries a
+port to reach 941 (measurement build of run record rate-1).
+
+The streaming-miss figures (run records rate-1 and bench-4):
+
+=====================================================  ===========  ===========  ===========  ==========
+Streaming misses, requests per kcycle                  50 cycles    60 cycles    100 cycles   Run
+=====================================================  ===========  ===========  ===========  ==========
+Paced, joins released in Q1 (RTL of 514bb5a)           789          752          538          bench-4
+Paced, waiting-line lookups released in Q0             915          822          529          bench-4
+Burst, pool of 8, joins released in Q1 or Q0           730                                    bench-4
+Burst, two buffers per port, 32 entries (a50a294)      210          210          174          rate-1
+Burst, pool of 6, joins released in Q1, 32 entries     667          622          404          rate-1
+Burst, pool of 10, joins released in Q1, 40 entries    941          869          614          rate-1
+=====================================================  ===========  ===========  ===========  ==========
+
+The goal of 900 applies to the paced stream at 50 cycles. The figures at 60 and 100 cycles, where the check
+queues bind, are given for information.
 
 ================================  ======  ======================================================================
 Size                              Value   Derivation
@@ -455,9 +504,9 @@ Miss entries                      16      Four fills in flight (the credits) plu
                                           missing lines, with four in hand
 Write-through queue and credits   8       Bounds the updated slots held in miss entries as well
 Fill credits                      4       Three for the pipeline's reservations plus one outstanding fill
-Fill buffers                      8       One pool for both ports, the smallest at which the buffers stop
-                                          binding before the check queues in a streaming-miss run
-``ELASTIC_DEPTH``                 5       Four beats in the crossing plus one in hand, accepted from 4 to 7
+Fill buffers                      8       One pool for both ports, six lines held at the peak of a paced
+                                          streaming-miss run at 50 cycles, plus the reservations
+``ELASTIC_DEPTH``                 4       Four beats in the crossing, accepted from 4 to 7, set by the planned size
 Counters                          16 bit  Saturating, so an error burst cannot wrap to zero
 ================================  ======  ======================================================================
 
@@ -581,8 +630,9 @@ line 2 has set 1 and port B to itself. Each set has one way, so every install ev
 set. The two fill buffers form one pool for both ports, the smallest in which the ports compete. A check word
 is the number of updates applied to its slot modulo the number of values, which behaves like the parity for
 every fold, forward and merge because the code is linear. The pipeline model follows the block's timing (tag
-compare and hit release in Q1, no install register, one entry per updated slot), and runs once with the
-release of joins in Q1 switched off and once with it on. The model's own description lists where it still
+compare and hit release in Q1, no install register, one entry per updated slot). It runs with the release of
+joins in Q1 switched off, with it on, and with the release in Q0 of lookups whose line waits for its fill on
+top, which is how the block is built. The model's own description lists where it still
 differs from the RTL.
 
 ==============================  ===============  ===============  ===============

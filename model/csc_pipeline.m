@@ -50,6 +50,11 @@ const
   -- 1 yes, and a port reset keeps the entries that it found.
   EARLY_RELEASE: 0;
 
+  -- A lookup whose Q0 compare finds its line waiting for its fill takes only
+  -- its check-queue entry, and gives nothing back in Q1: 0 no, 1 yes, 2 also
+  -- when a request of its line in Q2 did not hit and is not a dropped lookup.
+  Q0_JOIN: 0;
+
 type
   Line: 0..LINE_COUNT-1;
   SetIndex: 0..1;
@@ -82,6 +87,7 @@ type
     slot_match: EntryFlags;
     bound: boolean;
     early: boolean;
+    joined: boolean;
     class: Class;
     send: boolean;
     target: MissIndex;
@@ -602,6 +608,7 @@ begin
       undefine stage[s].send;
       undefine stage[s].target;
       undefine stage[s].primary;
+      undefine stage[s].joined;
     end;
     if s >= 5 then
       undefine stage[s].after_pending;
@@ -981,6 +988,10 @@ begin
   q3_send := false;
   alias r: stage[3] do
     if r.valid & r.op != Configure then
+      if r.joined & (r.class = AllocHead | r.class = AllocSlot | r.send) then
+        error "a request that took nothing allocates a miss entry or sends a fill";
+      end;
+
       set := SetOf(r.line);
       switch r.class
       case Hit:
@@ -1293,7 +1304,7 @@ begin
         r.hold_miss := false;
         r.hold_credit := false;
         r.hold_buffer := false;
-      elsif EARLY_RELEASE = 1 then
+      elsif EARLY_RELEASE = 1 & !r.joined then
         for s: 2..3 do
           if stage[s].valid & stage[s].op != Configure then
             if stage[s].line = r.line & stage[s].class != Hit then
@@ -1321,6 +1332,28 @@ begin
          PortOf(old_miss[e].line) = PortOf(stage[1].line)
        end then
       error "a lookup accepted while its port owes a resend";
+    end;
+  end;
+
+  -- Q0: join of a line waiting for its fill. The release lands late in the
+  -- cycle, so the request holds its entry, credit and buffer over its
+  -- acceptance edge only.
+  alias r: stage[0] do
+    if Q0_JOIN >= 1 & r.valid & r.op = Lookup then
+      found := exists e: MissIndex do
+        old_miss[e].live & old_miss[e].primary & old_miss[e].state = Waiting & old_miss[e].line = r.line
+      end;
+      if Q0_JOIN = 2 & stage[2].valid & stage[2].op != Configure then
+        if stage[2].line = r.line & stage[2].class != Hit & stage[2].class != Ignored then
+          found := true;
+        end;
+      end;
+      if found then
+        r.joined := true;
+        r.hold_miss := false;
+        r.hold_credit := false;
+        r.hold_buffer := false;
+      end;
     end;
   end;
 
@@ -1679,6 +1712,7 @@ begin
       request.hold_credit := true;
       request.hold_buffer := true;
       request.hold_wt := op = Update;
+      request.joined := false;
       if op = Lookup then
         request.expected := 0;
       end;

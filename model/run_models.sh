@@ -8,17 +8,34 @@ threads=${MODEL_THREADS:-4}
 time_limit=${MODEL_TIME_LIMIT:-600}
 mkdir -p "$build_dir"
 
-# The pipeline also runs with the early release of a request whose Q1
-# compare finds its line missing
-sed -e 's/^  EARLY_RELEASE: 0;/  EARLY_RELEASE: 1;/' "$model_dir/csc_pipeline.m" >"$build_dir/csc_pipeline_early.m"
 cp "$model_dir/csc_messages.m" "$model_dir/csc_pipeline.m" "$build_dir/"
-if ! grep -q '^  EARLY_RELEASE: 1;' "$build_dir/csc_pipeline_early.m"; then
-  echo "FAIL csc_pipeline_early: EARLY_RELEASE not found in csc_pipeline.m"
-  exit 1
-fi
+
+# Pipeline variant NAME with the given constants set, as NAME=VALUE pairs
+variant() {
+  name=$1
+  shift
+  cp "$model_dir/csc_pipeline.m" "$build_dir/$name.m"
+  for setting in "$@"; do
+    constant=${setting%%=*}
+    value=${setting#*=}
+    sed -e "s/^  $constant: [0-9]*;/  $constant: $value;/" "$build_dir/$name.m" >"$build_dir/$name.tmp"
+    mv "$build_dir/$name.tmp" "$build_dir/$name.m"
+    if ! grep -q "^  $constant: $value;" "$build_dir/$name.m"; then
+      echo "FAIL $name: $constant not found in csc_pipeline.m"
+      exit 1
+    fi
+  done
+}
+
+# The pipeline also runs with the early release of a request whose Q1
+# compare finds its line missing, and then with the Q0 join of a lookup
+# as well, without and with the Q2 compare
+variant csc_pipeline_early EARLY_RELEASE=1
+variant csc_pipeline_q0join EARLY_RELEASE=1 Q0_JOIN=1
+variant csc_pipeline_q2join EARLY_RELEASE=1 Q0_JOIN=2
 
 status=0
-for name in csc_messages csc_pipeline csc_pipeline_early; do
+for name in csc_messages csc_pipeline csc_pipeline_early csc_pipeline_q0join csc_pipeline_q2join; do
   log=$build_dir/$name.log
 
   # Generate and compile the verifier

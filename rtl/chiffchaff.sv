@@ -104,8 +104,10 @@ module chiffchaff #(
   logic              resend_request;
   logic              resend_port;
   logic              resend_grant;
+  logic              q0_joins;
   logic              q1_hit;
   logic              q1_joins;
+  logic              q1_took_nothing;
   logic              release_entry;
   logic              release_credit;
   logic              release_buffer;
@@ -150,6 +152,7 @@ module chiffchaff #(
     .control_port        (control_port),
     .control_tag         (control_tag),
     .control_done        (control_done),
+    .q0_joins            (q0_joins),
     .tag_bubble_request  (tag_bubble_request),
     .install_hold        (install_hold),
     .resend_due          (resend_due),
@@ -160,6 +163,7 @@ module chiffchaff #(
     .q1_hit              (q1_hit),
     .q1_joins            (q1_joins),
     .q1_update           (q1_update),
+    .q1_took_nothing     (q1_took_nothing),
     .release_entry       (release_entry),
     .release_credit      (release_credit),
     .release_buffer      (release_buffer),
@@ -363,11 +367,16 @@ module chiffchaff #(
     .test_mode           (test_mode),
     .port_up             (port_up),
     .check_base          (check_base),
+    .q0_valid            (q0_valid),
+    .q0_update           (q0_update),
+    .q0_line             (q0_addr[43:10]),
+    .q0_joins            (q0_joins),
     .q1_valid            (q1_valid),
     .q1_update           (q1_update),
     .q1_addr             (q1_addr),
     .q1_hit              (q1_hit),
     .q1_joins            (q1_joins),
+    .q1_took_nothing     (q1_took_nothing),
     .q2_valid            (q2_valid),
     .q2_update           (q2_update),
     .q2_addr             (q2_addr),

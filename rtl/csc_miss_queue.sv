@@ -8,11 +8,12 @@
 // cycles earlier is seen as missing before its entry is written. Q3 writes the
 // entry and loads the fill request, which leaves FILL_LATENCY = 5 edges after
 // acceptance. A request that Q1 finds joining a missing or installing line gives
-// back its fill credit and buffer there, as a hit does. The head entry names the
-// line's buffer in the shared pool. A port reset retires the waiting fills of its
-// lines by generation and marks those with an update to resend, and the install
-// reads the parities of its line and frees the entries once its write-throughs
-// are out.
+// back its fill credit and buffer there, as a hit does, and a lookup that Q0
+// finds joining a line whose fill is in flight takes none. The head entry names
+// the line's buffer in the shared pool. A port reset retires the waiting fills
+// of its lines by generation and marks those with an update to resend, and the
+// install reads the parities of its line and frees the entries once its
+// write-throughs are out.
 module csc_miss_queue #(
   parameter int FILL_BUFFERS,
   localparam int BUFFER_BITS = $clog2(FILL_BUFFERS)
@@ -23,12 +24,19 @@ module csc_miss_queue #(
   input  logic [1:0]        port_up,
   input  logic [43:11]      check_base,
 
+  // Q0
+  input  logic              q0_valid,
+  input  logic              q0_update,
+  input  logic [43:10]      q0_line,
+  output logic              q0_joins,
+
   // Q1
   input  logic              q1_valid,
   input  logic              q1_update,
   input  logic [43:6]       q1_addr,
   input  logic              q1_hit,
   output logic              q1_joins,
+  output logic              q1_took_nothing,
 
   // Q2
   input  logic              q2_valid,
@@ -145,6 +153,37 @@ module csc_miss_queue #(
   logic [15:0][3:0]  slot;
   logic [15:0][31:0] parity;
 
+  // Q0 compare
+  //
+  // A lookup whose line already waits for its fill will join it, so it takes
+  // nothing but its check-queue entry. The entry stays live up to this lookup's
+  // Q2 compare. The lookup was not dropped, so its port is up in this cycle and
+  // no reset retires the entry now, and from Q1 on the lookup's compare guards
+  // the entry, so a later reset of the port can at most mark it to resend. The
+  // fill has not been taken yet, and an install takes the tag bubble and the
+  // eight word copies after that, so the line is neither valid nor freed by
+  // Q2. Updates are left out because one may need an entry for a new slot.
+  logic [15:0] q0_line_waits;
+
+  always_comb begin
+    for (int index = 0; index < 16; index++)
+      q0_line_waits[index] = live[index] & primary[index] & (state[index] == WAIT) & (line[index] == q0_line);
+  end
+
+  assign q0_joins = q0_valid & ~q0_update & (|q0_line_waits);
+
+  logic q2_took_nothing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q1_took_nothing <= 1'b0;
+      q2_took_nothing <= 1'b0;
+    end else begin
+      q1_took_nothing <= q0_joins;
+      q2_took_nothing <= q1_took_nothing;
+    end
+  end
+
   // Q1 compares
   logic [33:0] q1_line;
   logic [3:0]  q1_slot;
@@ -200,8 +239,8 @@ module csc_miss_queue #(
       same_slot_1 <= q2_addr[9:6] == q1_slot;
       same_line_2 <= q1_same_3;
       same_slot_2 <= q3_addr[9:6] == q1_slot;
-      early_fill  <= q1_hit | q1_joins;
-      early_entry <= q1_hit | (q1_joins & ~q1_update);
+      early_fill  <= q1_hit | q1_joins | q1_took_nothing;
+      early_entry <= q1_hit | (q1_joins & ~q1_update) | q1_took_nothing;
     end
   end
 
@@ -746,6 +785,12 @@ module csc_miss_queue #(
   // a request that gave back its reservations in Q1 never uses them in Q2
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (q2_valid && q2_send) |-> !early_fill);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (q2_valid && q2_alloc) |-> !early_entry);
+
+  // a lookup that took nothing in Q0 joins its line
+  took_nothing_joins: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    q1_took_nothing |-> q1_joins && !q1_update);
+  took_nothing_never_allocates: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    q2_took_nothing |-> !q2_alloc && !q2_send);
 
   // A waiting head of a port in reset is retired in the first cycle in which no
   // lookup of the port is in Q1 to Q3, and a lookup that the core serves never

@@ -6,7 +6,8 @@
 // shared by both ports among it, and req_ready is computed one cycle ahead from
 // counters of what is still unreserved. The release of a request that hits is
 // known in Q1 and only picks among compares made early in the cycle, so a hit
-// holds its reservations over two acceptance edges.
+// holds its reservations over two acceptance edges. A lookup that joins a line
+// waiting for its fill reserves only its check-queue entry.
 module csc_req_in #(
   parameter int FILL_BUFFERS,
   localparam int COUNT_BITS = $clog2(FILL_BUFFERS + 1)
@@ -48,6 +49,9 @@ module csc_req_in #(
   output logic [6:0]        control_tag,
   input  logic              control_done,
 
+  // Q0 lookup that joins a line waiting for its fill
+  input  logic              q0_joins,
+
   // acceptance holds
   input  logic              tag_bubble_request,
   input  logic              install_hold,
@@ -63,6 +67,7 @@ module csc_req_in #(
   input  logic              q1_hit,
   input  logic              q1_joins,
   input  logic              q1_update,
+  input  logic              q1_took_nothing,
 
   // registered releases
   input  logic              release_entry,
@@ -237,11 +242,20 @@ module csc_req_in #(
 
   // A Q1 hit gives back its entry, credit and buffer, and a request that joins a
   // missing line its credit and buffer, and if it is a lookup its entry as well.
+  // A lookup that took nothing in Q0 gives nothing back.
   logic late_fill;
   logic late_entry;
 
-  assign late_fill  = q1_hit | q1_joins;
-  assign late_entry = q1_hit | (q1_joins & ~q1_update);
+  assign late_fill  = (q1_hit | q1_joins) & ~q1_took_nothing;
+  assign late_entry = (q1_hit | (q1_joins & ~q1_update)) & ~q1_took_nothing;
+
+  // The Q0 lookup is taken off the base like any other, and a join hands its
+  // units back here, so that its compare only picks among the early counts.
+  logic [1:0] late_fill_units;
+  logic [1:0] late_entry_units;
+
+  assign late_fill_units  = 2'(late_fill) + 2'(q0_joins);
+  assign late_entry_units = 2'(late_entry) + 2'(q0_joins);
 
   // counters
   logic [1:0][5:0]       queue_count;
@@ -288,9 +302,9 @@ module csc_req_in #(
     end else begin
       for (int port = 0; port < 2; port++)
         queue_count[port] <= queue_base[port];
-      entry_count  <= entry_base + 5'(late_entry);
-      credit_count <= credit_base + 3'(late_fill) - 3'(resend_grant);
-      buffer_count <= buffer_base + COUNT_BITS'(late_fill) - COUNT_BITS'(resend_grant);
+      entry_count  <= entry_base + 5'(late_entry_units);
+      credit_count <= credit_base + 3'(late_fill_units) - 3'(resend_grant);
+      buffer_count <= buffer_base + COUNT_BITS'(late_fill_units) - COUNT_BITS'(resend_grant);
       wt_count     <= wt_base;
     end
   end
@@ -298,11 +312,13 @@ module csc_req_in #(
   // Each resource must keep one unit after the request now at the pins, so
   // that the next request finds what it could need. The compares use the
   // early counts, and the late release and the pin request only pick one.
-  function automatic logic keeps_one(input logic at_least_one, input logic at_least_two, input logic late,
+  function automatic logic keeps_one(input logic at_least_one, input logic at_least_two, input logic [1:0] late,
                                      input logic need);
-    if (need)
-      return late ? at_least_one : at_least_two;
-    return late | at_least_one;
+    if (late == 2'd0)
+      return need ? at_least_two : at_least_one;
+    if (late == 2'd1)
+      return need ? at_least_one : 1'b1;
+    return 1'b1;
   endfunction
 
   logic [1:0] queue_ok;
@@ -313,11 +329,11 @@ module csc_req_in #(
 
   always_comb begin
     for (int port = 0; port < 2; port++)
-      queue_ok[port] = keeps_one(queue_base[port] >= 6'd1, queue_base[port] >= 6'd2, 1'b0, need_queue[port]);
-    entry_ok  = keeps_one(entry_base >= 5'd1, entry_base >= 5'd2, late_entry, need_entry);
-    credit_ok = keeps_one(credit_base >= 3'd1, credit_base >= 3'd2, late_fill, need_entry);
-    buffer_ok = keeps_one(buffer_base >= COUNT_BITS'(1), buffer_base >= COUNT_BITS'(2), late_fill, need_entry);
-    wt_ok     = keeps_one(wt_base >= 4'd1, wt_base >= 4'd2, 1'b0, need_wt);
+      queue_ok[port] = keeps_one(queue_base[port] >= 6'd1, queue_base[port] >= 6'd2, 2'd0, need_queue[port]);
+    entry_ok  = keeps_one(entry_base >= 5'd1, entry_base >= 5'd2, late_entry_units, need_entry);
+    credit_ok = keeps_one(credit_base >= 3'd1, credit_base >= 3'd2, late_fill_units, need_entry);
+    buffer_ok = keeps_one(buffer_base >= COUNT_BITS'(1), buffer_base >= COUNT_BITS'(2), late_fill_units, need_entry);
+    wt_ok     = keeps_one(wt_base >= 4'd1, wt_base >= 4'd2, 2'd0, need_wt);
   end
 
   // Acceptance stops while a port that has left reset owes resends. A lookup

@@ -43,6 +43,14 @@ module chiffchaff_tb;
   // pool. An install takes about 14 cycles (victim, tag write in a bubble, eight word copies, validation and
   // the write-through push), and 16 leaves room for copies pushed back by updates to the same bank.
   localparam int INSTALL_CYCLES = 16;
+
+  // The block takes a fill line from its port after the capture flop, the pointer synchronizer and the join,
+  // which the bench cannot see. It counts the take at five edges after the second beat is sampled, so the
+  // lookups that it puts down to a waiting fill are an estimate near the end of the wait.
+  localparam int FILL_TAKE_EDGES = 5;
+
+  // A line's entry is written in Q3 of its first miss, so a lookup finds it waiting from the fourth edge on
+  localparam int ENTRY_WAIT_EDGE = 4;
   localparam int SETTLE_CYCLES = MAX_READ_LATENCY + FILL_BUFFERS * INSTALL_CYCLES;
   localparam int MAX_ERRORS = 12;
   localparam longint RUN_LIMIT = 16000;
@@ -359,10 +367,15 @@ module chiffchaff_tb;
     logic     stream_window_on;
     longint   paced_lookup_edge [2];
     logic     new_miss;
+    logic     joins_waiting_fill;
+    longint   first_miss_edge [longint];
+    longint   fill_taken_edge [longint];
+    longint   last_first_lookup;
     int       buffer_lookups [longint];
     longint   buffer_done [longint];
     longint   buffer_of_tag [int];
     logic     reserved_recent [2];
+    logic     reserved_again;
     int       queue_used [2];
     int       credits_used;
     int       buffers_used;
@@ -381,6 +394,10 @@ module chiffchaff_tb;
     longint   stat_low_credit;
     longint   stat_low_install;
     longint   stat_low_other;
+    longint   stat_low_line_start;
+    longint   stat_low_near_first;
+    longint   stat_joins;
+    longint   stat_lookups;
 
     logic     req_ready_before;
     longint   accepted_at_release;
@@ -948,7 +965,10 @@ module chiffchaff_tb;
       issue_q[port].push_back(read);
 
       new_miss = state == PORT_SERVED && state_of(key) == LINE_ABSENT;
-      if (stream_stats && state == PORT_SERVED) note_buffer_lookup(key, port, request.tag);
+      if (stream_stats && state == PORT_SERVED) begin
+        note_buffer_lookup(key, port, request.tag);
+        note_fill_wait(key);
+      end
       if (state == PORT_SERVED) touch_line(key, request.must_hit);
     endfunction
 
@@ -1012,6 +1032,7 @@ module chiffchaff_tb;
 
       accepted_count++;
       new_miss = 0;
+      joins_waiting_fill = 0;
       case (request.op)
         OP_LOOKUP: accept_lookup(request);
         OP_UPDATE: accept_update(request);
@@ -1153,6 +1174,7 @@ module chiffchaff_tb;
           break;
         end
       end
+      if (stream_stats && first_miss_edge.exists(read.key)) fill_taken_edge[read.key] = cycle + FILL_TAKE_EDGES;
       if (state_of(read.key) != LINE_PENDING) return;
       install_until = (install_until > cycle ? install_until : cycle) + INSTALL_CYCLES;
       line_state[read.key] = LINE_PRESENT;
@@ -1397,6 +1419,20 @@ module chiffchaff_tb;
       if (buffer_lookups[key] == 0) buffer_done[key] = cycle;
     endfunction
 
+    // A lookup that finds its line waiting for the fill line holds its credit and buffer over its acceptance
+    // edge alone
+    function void note_fill_wait(input longint key);
+      if (new_miss) begin
+        first_miss_edge[key] = cycle;
+        fill_taken_edge.delete(key);
+        last_first_lookup = cycle;
+        return;
+      end
+      if (!first_miss_edge.exists(key) || cycle < first_miss_edge[key] + ENTRY_WAIT_EDGE) return;
+      if (fill_taken_edge.exists(key) && fill_taken_edge[key] <= cycle) return;
+      joins_waiting_fill = 1;
+    endfunction
+
     function void clear_stream_stats();
       stat_edges = 0;
       stat_fill_sum = 0;
@@ -1410,6 +1446,10 @@ module chiffchaff_tb;
       stat_low_credit = 0;
       stat_low_install = 0;
       stat_low_other = 0;
+      stat_low_line_start = 0;
+      stat_low_near_first = 0;
+      stat_joins = 0;
+      stat_lookups = 0;
       for (int p = 0; p < 2; p++) begin
         stat_queue_sum[p] = 0;
         stat_queue_max[p] = 0;
@@ -1435,12 +1475,22 @@ module chiffchaff_tb;
           cause = queue_full || buffers_used >= FILL_BUFFERS || credits_used >= FILL_CREDITS;
           if (!cause && cycle <= install_until) stat_low_install++;
           else if (!cause) stat_low_other++;
+
+          // lines are offered in slot order, so slots 0 and 1 are the first two lookups of a line
+          if (current.op == OP_LOOKUP && current.addr[9:6] <= 4'd1) stat_low_line_start++;
+          if (last_first_lookup >= 0 && cycle - last_first_lookup <= 4) stat_low_near_first++;
         end
       end
+      if (stream_window_on && accepted && current.op == OP_LOOKUP) begin
+        stat_lookups++;
+        if (joins_waiting_fill) stat_joins++;
+      end
 
-      // a request that sends no fill holds its credit and buffer over this edge and the next
-      reserved_recent[1] = reserved_recent[0];
+      // a request that sends no fill holds its credit and buffer over this edge and the next, unless it joined
+      // a waiting fill
+      reserved_recent[1] = reserved_again;
       reserved_recent[0] = accepted && !new_miss;
+      reserved_again = reserved_recent[0] && !joins_waiting_fill;
       freed.delete();
       foreach (buffer_done[key]) if (cycle > buffer_done[key]) freed.push_back(key);
       foreach (freed[i]) begin
@@ -2128,6 +2178,11 @@ module chiffchaff_tb;
       install_until = -1;
       reserved_recent[0] = 0;
       reserved_recent[1] = 0;
+      reserved_again = 0;
+      joins_waiting_fill = 0;
+      first_miss_edge.delete();
+      fill_taken_edge.delete();
+      last_first_lookup = -1;
       credits_used = 0;
       buffers_used = 0;
       queue_used[0] = 0;
@@ -3676,6 +3731,8 @@ module chiffchaff_tb;
     $display("INFO %s at %0d cycles: req_ready low in %0d of %0d offered cycles, check queue full %0d, fill buffers held %0d, fill credits held %0d, install under way %0d, none of these %0d",
              label, latency, m.stat_low, m.stat_offered, m.stat_low_queue, m.stat_low_buffer, m.stat_low_credit,
              m.stat_low_install, m.stat_low_other);
+    $display("INFO %s at %0d cycles: req_ready low with a line's first or second lookup offered %0d, within 4 edges after a line's first lookup %0d, lookups that held their credit and buffer over one edge %0d of %0d",
+             label, latency, m.stat_low_line_start, m.stat_low_near_first, m.stat_joins, m.stat_lookups);
   endtask
 
   // The 60 and 100 cycle streams are for information and have no goal
