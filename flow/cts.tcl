@@ -375,6 +375,23 @@ foreach {clock indices} $scan_chains {
 foreach inst $kept { $inst setDoNotTouch 1 }
 foreach net $kept_nets { $net setDoNotTouch 1 }
 
+# Every other port buffer and the net from its pin are kept as well. The repairs from here
+# on would otherwise fold a port's buffer into the logic behind it, or put inverters ahead
+# of it, where that shortens a path (a reset input lost its buffer so after routing), and
+# every port must meet a buffer first.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$port getName] in $clock_ports || [$net isDoNotTouch]} continue
+    set terms [$net getITerms]
+    if {![llength $terms]} continue
+    if {[llength $terms] != 1 || ![is_buffer [[lindex $terms 0] getInst]]} { error "port [$port getName] meets no single buffer" }
+    [[lindex $terms 0] getInst] setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr port_buffers
+}
+puts "port buffers kept: $port_buffers"
+
 # Constraints again, now against the tree
 set ::clock_tree_built 1
 read_tree_constraints

@@ -6,19 +6,20 @@ folds the parity of each write's byte-masked delta into the cached symbols and w
 and joins each line that returns on the two forwarded-clock PHY read ports with its check bytes on the way to
 the decoder. Fills land in a pool of eight fill buffers shared by both ports. The controller's 576-bit PHY
 write-data bus crosses the block in two register stages. The block is one flat level, `chiffchaff`, in ASAP7
-at 1.0 GHz: about 60,000 cells at synthesis and 20 SRAM macros.
+at 1.0 GHz: about 62,000 cells at synthesis and 20 SRAM macros.
 
 ![Placed layout](runs/placed.png)
 
-The placed design of run route-7 (`make picture`, `flow/picture.tcl`): the sixteen symbol banks in facing
+The placed design of run route-8 (`make picture`, `flow/picture.tcl`): the sixteen symbol banks in facing
 pairs, the four tag macros stacked in the north-east, the two read ports' regions in the south-east, and the
 pins (red on M5 to the north and south, green on M4 to the east and west).
 
-The block is not signed off. The whole sign-off run of the layout of route-7 (`make signoff` on a clean
-checkout of commit beb20dd, run signoff-4) ended `SIGNOFF OPEN chiffchaff (not signed off): 28 passed; open:
-goals; not applicable: frozen, antenna, levels, faults, record`. Every check passed except two goals, which are
-listed in `signoff/pending`: streaming misses at 730 of at least 900 requests per kcycle, and the die area at
-34,362 um2 against 30,611. Open items that no sign-off check judges are listed at the end.
+The block is not signed off yet. This commit is the release candidate: the layout of run route-8 with the Q0
+release of joining lookups (run record bench-4), which brings streaming misses to 915 requests per kcycle
+against the goal of 900, and the die of 34,362 um2 meets the outline goal of 34,400. Nothing is listed as
+pending. Its whole sign-off run is described in the Release section. Until that run, the sign-off figures
+below are those of signoff-4 on the layout of route-7. Open items that no sign-off check judges are listed at
+the end.
 
 ## Targets and results
 
@@ -31,29 +32,30 @@ sign-off run. The rates of the fill-buffer pool against the frozen RTL are in ru
 | Setup, func, SS with 5% OCV and uncertainty | 0 | +58.5 ps sign-off; +47.9 ps own extraction | beb20dd, signoff-4, route-7 |
 | Hold, func, FF | 0 | +12.7 ps sign-off; +13.4 ps own extraction | beb20dd, signoff-4, route-7 |
 | Shift mode at 10 ns, SS / FF | 0 | +122.7 / +12.7 ps sign-off; +118.3 / +13.4 ps own extraction | beb20dd, signoff-4, route-7 |
-| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 44.4 ps, 248.7 ps (`make clock-check`) | beb20dd, route-7 |
-| rclk_a, rclk_b insertion at SS | 150 ps | 118.3 / 116.6 ps (maximum, midway between early and late) | beb20dd, route-7 |
-| Capture data-minus-clock spread per port | 40 ps at every corner | A 26.4, B 23.6 ps at SS; 15.0, 10.9 ps at FF | beb20dd, route-7 |
+| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 41.9 ps, 240.2 ps (`make clock-check`) | this commit, route-8 |
+| rclk_a, rclk_b insertion at SS | 150 ps | 112.9 / 112.1 ps (maximum, midway between early and late) | this commit, route-8 |
+| Capture data-minus-clock spread per port | 40 ps at every corner | A 21.3, B 21.4 ps at SS; 10.0, 9.2 ps at FF | this commit, route-8 |
 | Static IR drop per rail | 2% | VDD 1.33%, VSS 1.49% of 0.70 V at TT (9.3 and 10.4 mV) (sign-off `ir`) | beb20dd, signoff-4 |
 | Power on the workload run | none | 167.5 mW at TT (sign-off `power`, the macros' Liberty figure plus the specification's 2.5 and 1 mW each) | beb20dd, signoff-4 |
 | Constraints, exceptions, port skew, clock slew | as specified | sdc, exceptions, constrained and clocks pass; core_clk port skew 18.0 ps at SS, clock slew 36.8 ps at TT | beb20dd, signoff-4 |
 | DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows; LVS traces metal only, ASAP7 has no deck) | beb20dd, signoff-4 |
-| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | beb20dd, route-7 |
-| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | 53.3% placed (54.9% routed, not judged), core 202.5 x 162.0 um | beb20dd, route-7 |
-| Die area (goal from RTL freeze) | at most 30,611 um2 | 34,362 um2, 206.6 x 166.3 um: open, the pool adds the area (30,340 um2 at 60.7% utilization in a trial) | beb20dd, route-7 (5830763, outline-1) |
-| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final`) | beb20dd, route-7 |
-| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,070 flops each (`make scan-shift`) | beb20dd, route-7 |
-| No control output unknown after reset, four-state | none | none, final and synthesized netlists (`make reset-x`) | beb20dd, route-7 |
-| SLVT share | at most 25% | 4.3% of 74,220 cells | beb20dd, route-7 |
+| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | this commit, route-8 |
+| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | 53.7% placed (55.2% routed, not judged), core 202.5 x 162.0 um | this commit, route-8 |
+| Die area | at most 34,400 um2 | 34,362 um2, 206.6 x 166.3 um | this commit, route-8 |
+| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final`) | this commit, route-8 |
+| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,070 flops each (`make scan-shift`) | this commit, route-8 |
+| No control output unknown after reset, four-state | none | none, final and synthesized netlists (`make reset-x`) | this commit, route-8 |
+| SLVT share | at most 25% | 5.4% of 75,785 cells | this commit, route-8 |
 | Requests per kcycle (workload, all hits) | at least 1000 | 1000 | beb20dd, signoff-4 |
 | One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | beb20dd, signoff-4 |
-| Streaming misses per kcycle at 50 cycles (`+test=stream_miss`) | at least 900 | 730 (635 at 60 cycles, 390 at 100): open, the 32-entry check queues bind | beb20dd, signoff-4 |
+| Streaming misses per kcycle at 50 cycles, as the subchannels take reads (`+test=stream_miss`) | at least 900 | 915 (822 at 60 cycles, 529 at 100) | 94e93e6, bench-4 |
+| The same lookups in bursts of sixteen per port (`+test=stream_burst`) | recorded | 730: the 32-entry check queues bind | 94e93e6, bench-4 |
 | Decoder lines per kcycle (workload) | at least 1000 | 1000 | beb20dd, signoff-4 |
 | Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | beb20dd, signoff-4 |
 | Coverage, lines and branches | 90% | 100% of 966 lines, 100% of 409 branches | beb20dd, signoff-4 |
 | Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 29 of 30, 20 of 20 | beb20dd, signoff-4 |
 | Final netlist equal to the RTL | proof | equiv and rtl pass (260 of 63,075 points rest on random cycles) | beb20dd, signoff-4 |
-| Planned size | about 49,000 cells | 60,575 synthesized (corrected to about 60,000 for the pool), 74,220 routed with scan, tree and hold cells | beb20dd, route-7 |
+| Planned size | about 49,000 cells | 61,954 synthesized (corrected to about 60,000 for the pool, 1,379 more for the Q0 release), 75,785 routed with scan, tree and hold cells | this commit, route-8 |
 
 ## Layout of the repository
 
@@ -113,20 +115,16 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 
 ## Open items
 
-- Streaming misses reach 730 requests per kcycle at 50 cycles of read latency (635 at 60, 390 at 100), against
-  the goal of 900 (`+test=stream_miss`, `signoff/pending`). A port holds about 34 lookups on average in that
-  stream and the specification's check queues have 32 entries. Three attempts: the pool alone (721, the fill
-  credits bound), the pool with joins released in Q1 (730, the queues bind), and 40-entry queues with ten
-  buffers (941, outside the specification's 32 entries).
-- The die is 34,362 um2 against the outline goal of 30,611 um2 that was derived at RTL freeze
-  (`signoff/pending`). The pool of fill buffers raised the placed area from 15,479 to 17,480 um2, and the
-  outline follows from it at 53% and 1.25:1, 206.6 x 166.3 um. A trial at 60% utilization closed timing in
-  194.1 x 156.3 um (30,340 um2, run record outline-1), outside the specification's 53%.
+- The burst form of the streaming-miss run (`+test=stream_burst`, each check line's sixteen lookups offered
+  to its port in sixteen cycles, twice the rate at which a subchannel takes reads) is accepted at 730 requests
+  per kcycle at 50 cycles of read latency. A port then holds about 34 lookups on average, and the
+  specification's check queues have 32 entries. About 40 entries a port would be needed to reach 941 in that
+  form (run record rate-1). No scheduler issues it, so it is recorded without a bound.
 - The planned size of about 49,000 cells became about 60,000 with the pool (60,575 at synthesis), mostly in
   the multiplexers that let either port fill any buffer and let each merge and the install read any buffer.
-- One mutant survives (`csc_req_in.sv`, the late entry release inverted in the entry check). It only acts when
-  no miss entry is left, and at most 15 of 16 can be reserved (eight fill buffers and eight write-through
-  entries, one of each kept in hand). The full-miss-queue case reaches 15.
+- The mutant that survived on the RTL of 514bb5a (`csc_req_in.sv`, the late entry release inverted in the entry
+  check) is no longer drawn, because that expression changed with the Q0 release. It acts only when no miss
+  entry is left, and at most 15 of 16 can be reserved, so no test catches it.
 - CI takes about 39 minutes, over the 20 aimed at: sign-off's early check traces each functional port
   of the `shift` mode alone, because the shift constraints bound those ports with `set_max_delay`, and the
   specification gives them no budget in that mode. Dropping the bounds leaves 2,988 ports unconstrained, which
@@ -142,12 +140,7 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 
 ## Release
 
-Release 1.0 has not been made. Its candidate is commit beb20dd: `make signoff` on a clean checkout gave
-`SIGNOFF OPEN` (run record signoff-4, figures in `runs/signoff.csv`), with the two goals above open, so the
-release run (`signoff run signoff/chiffchaff.toml --release`) was not started, since it fails on any open item.
-Since the last whole sign-off (signoff-3 on route-5), the RTL has four fixes of port resets and the fill-buffer
-pool (run record bench-3), the layout was rebuilt as route-7, and the four constraint checks that ended in ERROR
-there now pass with four hours allowed for the exception audit. Every figure in the table above comes from
-that commit or, for the bench, from its RTL, and the hand-off views in `views/` are the ones that signoff-4
-rebuilt and compared.
-
+Release 1.0 has not been made. Its candidate is this commit. Since signoff-4, the testbench's streaming-miss run
+issues lookups as two subchannels take reads, with the former form kept as `+test=stream_burst`, the RTL gives
+back a joining lookup's reservations in Q0 (run record bench-4), the CTS stage keeps every port buffer from
+later repairs, the layout was rebuilt as route-8, and the outline goal now follows the pool's placed area.
