@@ -3,19 +3,20 @@ chiffchaff,bench_decoder_lines_per_kcycle,1000
 chiffchaff,bench_one_port_requests_per_kcycle,1000
 chiffchaff,bench_read_latency_cycles,6
 chiffchaff,bench_requests_per_kcycle,1000
-chiffchaff,bench_stream_miss_100_requests_per_kcycle,390
-chiffchaff,bench_stream_miss_60_requests_per_kcycle,635
-chiffchaff,bench_stream_miss_requests_per_kcycle,730
-chiffchaff,cell_area_um2,13004.1
+chiffchaff,bench_stream_burst_requests_per_kcycle,730
+chiffchaff,bench_stream_miss_100_requests_per_kcycle,529
+chiffchaff,bench_stream_miss_60_requests_per_kcycle,822
+chiffchaff,bench_stream_miss_requests_per_kcycle,915
+chiffchaff,cell_area_um2,13095.1
 chiffchaff,core_area_um2,32805
 chiffchaff,die_area_um2,34362.4
-chiffchaff,excepted_endpoints,19582
+chiffchaff,excepted_endpoints,19584
 chiffchaff,exceptions,12
-chiffchaff,hold_slack_ns,0.012689
+chiffchaff,hold_slack_ns,0.012522
 chiffchaff,max_delays_ns,1
 chiffchaff,period_ns,1
-chiffchaff,power_mw,167.535
-chiffchaff,setup_slack_ns,0.058506
-chiffchaff,synth_cells,60555
-chiffchaff,timed_endpoints,86815
-chiffchaff,wire_length_um,878758
+chiffchaff,power_mw,167.498
+chiffchaff,setup_slack_ns,0.065701
+chiffchaff,synth_cells,61934
+chiffchaff,timed_endpoints,86819
+chiffchaff,wire_length_um,892355
