@@ -173,9 +173,10 @@ Second review
      - With two fill buffers per port, streaming misses at 50 cycles of read latency reach only about 410
        requests per kcycle on one port.
      - moderate
-     - The pool of eight buffers and the release of joins in Q1 raise it to 730 per kcycle, where the 32-entry
-       check queues bind (specification, section Rate and sizes). The case stays open against the goal of 900.
-     - ``+test=stream_miss``
+     - The pool of eight buffers and the release of joins in Q1 raised it to 730 per kcycle on the burst form,
+       where the 32-entry check queues bind. With lookups as the subchannels take reads and joining lookups
+       released in Q0 (row C12), the stream reaches 915 (specification, section Rate and sizes).
+     - ``+test=stream_miss``, ``+test=stream_burst``
 
 Testbench findings
 ------------------

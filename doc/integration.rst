@@ -7,8 +7,8 @@ ports and the duties of the scheduler and the PHY are in the interface specifica
 and its sizes, clocking and floorplan in the specification (Chiffchaff-CSC specification). These notes collect
 what the chip team needs to place, connect and time it.
 
-The figures below were printed by ``make figures`` from the routed layout of run route-7 (commit beb20dd), with
-power and drop from the sign-off run signoff-4 of the same layout, whose workload activity the power figure
+The figures below were printed by ``make figures`` from the routed layout of run route-8 (commit a957bd8), with
+power and drop from the sign-off run signoff-5 of the same layout, whose workload activity the power figure
 reuses. The script checks that the run judged the same DEF. The hand-off SDC figures come from
 ``make check-views``.
 
@@ -48,15 +48,15 @@ Liberty, and fails on any object that does not match or any file that the SDC so
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ps)   Hold (ps)
 ======  ======  ===========  ==========
-func    SS      +47.9        +32.9
-func    FF      +267.5       +13.4
-shift   SS      +118.3       +32.9
-shift   FF      +524.0       +13.4
+func    SS      +56.0        +35.5
+func    FF      +247.6       +12.7
+shift   SS      +117.3       +35.5
+shift   FF      +522.9       +12.7
 ======  ======  ===========  ==========
 
 On the layout of route-3, our own constraints read in the same way with the reference register gave the same
-setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On route-7 the flow's
-own report reads +47.9 ps at SS and sign-off +58.5 ps, each from its own extraction.
+setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On route-8 the flow's
+own report reads +56.0 ps at SS and sign-off +65.7 ps, each from its own extraction.
 
 Clocks
 ------
@@ -83,12 +83,12 @@ pins count too.
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``core_clk``  SS      204.3     225.0      248.7     44.4
-``core_clk``  FF      133.2     148.6      163.7     30.5
-``rclk_a``    SS      104.4     113.6      118.3     13.9
-``rclk_a``    FF      62.7      71.5       75.0      12.3
-``rclk_b``    SS      110.0     113.2      116.6     6.6
-``rclk_b``    FF      66.7      71.1       73.9      7.1
+``core_clk``  SS      198.2     220.1      240.2     41.9
+``core_clk``  FF      127.6     140.2      155.1     27.5
+``rclk_a``    SS      104.3     109.4      112.9     8.6
+``rclk_a``    FF      63.5      69.6       73.3      9.8
+``rclk_b``    SS      100.9     107.4      112.1     11.2
+``rclk_b``    FF      62.3      68.1       72.0      9.7
 ============  ======  ========  =========  ========  =========
 
 The read ports are timed at the pins against their own clock. Data must be valid at the block's pins from 350 ps
@@ -99,10 +99,10 @@ arrival at the clock pin from the rclk pin, over rising and falling data:
 ======  ======  ========  ========  ===========
 Port    Corner  Min (ps)  Max (ps)  Spread (ps)
 ======  ======  ========  ========  ===========
-A       SS      +27.0     +53.4     26.4
-A       FF      -4.6      +10.4     15.0
-B       SS      +29.0     +52.6     23.6
-B       FF      -5.4      +5.5      10.9
+A       SS      +33.1     +54.4     21.3
+A       FF      -2.4      +7.6      10.0
+B       SS      +32.9     +54.2     21.4
+B       FF      -2.2      +7.0      9.2
 ======  ======  ========  ========  ===========
 
 Every other port is timed from the mean ``core_clk`` arrival at the block's registers with the budgets of the
@@ -110,9 +110,10 @@ specification, section Port budgets. The constraints assume a BUFx2_ASAP7_75t_R 
 (BUFx4_ASAP7_75t_R on the clocks) and 4 fF on every output.
 
 The request, credit and write-data pins are buffered inside the block by HB4xp67 delay cells, which give their
-hold about 20 ps more at FF than a plain buffer. With them the hand-off SDC at FF reads at least +13.4 ps of
-hold on every path with the BUFx2 driver, and the ``func`` model at FF, written without drivers, reads +12.0 ps
-(route-7), so neither has negative slack against the block's own budgets.
+hold about 20 ps more at FF than a plain buffer. With them the hand-off SDC at FF reads at least +12.7 ps of
+hold on every path with the BUFx2 driver, and the ``func`` model at FF, written without drivers, reads +11.8 ps
+(route-8), so neither has negative slack against the block's own budgets. Every port meets its own buffer
+first, which later repairs are not allowed to remove.
 
 Resets
 ------
@@ -142,12 +143,12 @@ There are 20 mux-D scan chains, and none mixes clocks. Chain *i* runs from ``sca
 Shift runs at up to 100 MHz on all three clocks, and the scan ports are timed with 3 ns on each side against
 the clock of their chain. The chains are stitched by location after placement, so their order is known only from
 the hand-off netlist. ASAP7's scan flop has only an inverted output, so a chain whose flops and inverters add up
-to an odd count returns the complement of what it was given. Chains 16 and 18 do so.
+to an odd count returns the complement of what it was given. Chains 0, 16 and 18 do so.
 
 ==========  ==============  ===========  ===============================
 Chains      Clock           Flip-flops   ``scan_out`` against ``scan_in``
 ==========  ==============  ===========  ===============================
-0           ``core_clk``    1,064        same
+0           ``core_clk``    1,065        inverted
 1 to 15     ``core_clk``    1,070 each   same
 16          ``rclk_a``      665          inverted
 17          ``rclk_a``      666          same
@@ -208,12 +209,12 @@ macro, added to the power in their Liberty, which is not that of a real memory. 
 its own extraction.
 
 The static drop figures assume that power with every M9 pin as a source along its whole length, and the kit's
-layer resistances as sign-off sets them (sign-off ``ir`` in signoff-4):
+layer resistances as sign-off sets them (sign-off ``ir`` in signoff-5):
 
 =====  =========  =================  ==================  ===================================================
 Rail   Drop (mV)  Share of 0.70 V    Share of 0.63 V     Place (um, M1)
 =====  =========  =================  ==================  ===================================================
-VDD    9.34       1.33%              1.48%               (165.8, 109.5), ``u_bank_array.g_bank[7].u_bank.u_macro``
+VDD    9.36       1.34%              1.49%               (165.8, 109.5), ``u_bank_array.g_bank[7].u_bank.u_macro``
 VSS    10.41      1.49%              1.65%               (145.3, 158.9), ``u_tag_array.g_way[0].u_ram.u_macro``
 =====  =========  =================  ==================  ===================================================
 

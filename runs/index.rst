@@ -39,13 +39,14 @@ route-7     beb20dd   final (GDS)       shift      0 (+118)  0         +13.4 FF 
 signoff-4   beb20dd   sign-off (OPEN)   func       0 (+59)   0         +12.7 FF  -         0      13,004
 signoff-4   beb20dd   sign-off (OPEN)   shift      0 (+123)  0         +12.7 FF  -         0      13,004
 bench-4     94e93e6   bench, mutants    -          -         -         -         -         -      -
-route-8     RC        final (GDS)       func       0 (+56)   0         +12.7 FF  -         0      -
-route-8     RC        final (GDS)       shift      0 (+117)  0         +12.7 FF  -         0      -
+route-8     a957bd8   final (GDS)       func       0 (+56)   0         +12.7 FF  -         0      -
+route-8     a957bd8   final (GDS)       shift      0 (+117)  0         +12.7 FF  -         0      -
+signoff-5   a957bd8   sign-off (PASS)   func       0 (+66)   0         +12.5 FF  -         0      13,095
+signoff-5   a957bd8   sign-off (PASS)   shift      0 (+126)  0         +12.5 FF  -         0      13,095
 ==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
 
 The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.
 
 Records: synth-1, place-1, bench-1, place-2, route-1, route-2, bench-2, signoff-1, route-3, signoff-2, rate-1,
-route-4, route-5, signoff-3, outline-1, audit-1,
-bench-3, route-7, signoff-4, bench-4, route-8 (one file each in this folder). ``signoff.csv`` holds the figures that signoff-4
-recorded.
+route-4, route-5, signoff-3, outline-1, audit-1, bench-3, route-7, signoff-4, bench-4, route-8, signoff-5 (one
+file each in this folder). ``signoff.csv`` holds the figures that signoff-5 recorded.

@@ -14,48 +14,48 @@ The placed design of run route-8 (`make picture`, `flow/picture.tcl`): the sixte
 pairs, the four tag macros stacked in the north-east, the two read ports' regions in the south-east, and the
 pins (red on M5 to the north and south, green on M4 to the east and west).
 
-The block is not signed off yet. This commit is the release candidate: the layout of run route-8 with the Q0
-release of joining lookups (run record bench-4), which brings streaming misses to 915 requests per kcycle
-against the goal of 900, and the die of 34,362 um2 meets the outline goal of 34,400. Nothing is listed as
-pending. Its whole sign-off run is described in the Release section. Until that run, the sign-off figures
-below are those of signoff-4 on the layout of route-7. Open items that no sign-off check judges are listed at
-the end.
+The whole sign-off run of the release candidate, commit a957bd8 (`make signoff` on a clean checkout, run
+signoff-5), ended `SIGNOFF PASS chiffchaff: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`. Every goal is met, among them streaming misses at 915 requests per kcycle against at least 900 and the
+die at 34,362 um2 against at most 34,400, and nothing is listed as pending. The release run is described in the
+Release section. Open items that no sign-off check judges are listed at the end.
 
 ## Targets and results
 
-Figures name the commit of the layout they were measured on and the run record in `runs/`. Route-7 is the
-layout of commit beb20dd, whose RTL is that of 514bb5a (run record bench-3), and signoff-4 is its whole
-sign-off run. The rates of the fill-buffer pool against the frozen RTL are in run record rate-1.
+Figures name the commit of the layout they were measured on and the run record in `runs/`. Route-8 is the
+layout of commit a957bd8, the release candidate, whose RTL is that of 94e93e6 (run record bench-4), and
+signoff-5 is its whole sign-off run from a clean checkout. The rates of the fill-buffer pool against the frozen
+RTL are in run record rate-1.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup, func, SS with 5% OCV and uncertainty | 0 | +58.5 ps sign-off; +47.9 ps own extraction | beb20dd, signoff-4, route-7 |
-| Hold, func, FF | 0 | +12.7 ps sign-off; +13.4 ps own extraction | beb20dd, signoff-4, route-7 |
-| Shift mode at 10 ns, SS / FF | 0 | +122.7 / +12.7 ps sign-off; +118.3 / +13.4 ps own extraction | beb20dd, signoff-4, route-7 |
-| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 41.9 ps, 240.2 ps (`make clock-check`) | this commit, route-8 |
-| rclk_a, rclk_b insertion at SS | 150 ps | 112.9 / 112.1 ps (maximum, midway between early and late) | this commit, route-8 |
-| Capture data-minus-clock spread per port | 40 ps at every corner | A 21.3, B 21.4 ps at SS; 10.0, 9.2 ps at FF | this commit, route-8 |
-| Static IR drop per rail | 2% | VDD 1.33%, VSS 1.49% of 0.70 V at TT (9.3 and 10.4 mV) (sign-off `ir`) | beb20dd, signoff-4 |
-| Power on the workload run | none | 167.5 mW at TT (sign-off `power`, the macros' Liberty figure plus the specification's 2.5 and 1 mW each) | beb20dd, signoff-4 |
-| Constraints, exceptions, port skew, clock slew | as specified | sdc, exceptions, constrained and clocks pass; core_clk port skew 18.0 ps at SS, clock slew 36.8 ps at TT | beb20dd, signoff-4 |
-| DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows; LVS traces metal only, ASAP7 has no deck) | beb20dd, signoff-4 |
-| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | this commit, route-8 |
-| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | 53.7% placed (55.2% routed, not judged), core 202.5 x 162.0 um | this commit, route-8 |
-| Die area | at most 34,400 um2 | 34,362 um2, 206.6 x 166.3 um | this commit, route-8 |
-| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final`) | this commit, route-8 |
-| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,070 flops each (`make scan-shift`) | this commit, route-8 |
-| No control output unknown after reset, four-state | none | none, final and synthesized netlists (`make reset-x`) | this commit, route-8 |
-| SLVT share | at most 25% | 5.4% of 75,785 cells | this commit, route-8 |
-| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | beb20dd, signoff-4 |
-| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | beb20dd, signoff-4 |
-| Streaming misses per kcycle at 50 cycles, as the subchannels take reads (`+test=stream_miss`) | at least 900 | 915 (822 at 60 cycles, 529 at 100) | 94e93e6, bench-4 |
-| The same lookups in bursts of sixteen per port (`+test=stream_burst`) | recorded | 730: the 32-entry check queues bind | 94e93e6, bench-4 |
-| Decoder lines per kcycle (workload) | at least 1000 | 1000 | beb20dd, signoff-4 |
-| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | beb20dd, signoff-4 |
-| Coverage, lines and branches | 90% | 100% of 966 lines, 100% of 409 branches | beb20dd, signoff-4 |
-| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 29 of 30, 20 of 20 | beb20dd, signoff-4 |
-| Final netlist equal to the RTL | proof | equiv and rtl pass (260 of 63,075 points rest on random cycles) | beb20dd, signoff-4 |
-| Planned size | about 49,000 cells | 61,954 synthesized (corrected to about 60,000 for the pool, 1,379 more for the Q0 release), 75,785 routed with scan, tree and hold cells | this commit, route-8 |
+| Setup, func, SS with 5% OCV and uncertainty | 0 | +65.7 ps sign-off; +56.0 ps own extraction | a957bd8, signoff-5, route-8 |
+| Hold, func, FF | 0 | +12.5 ps sign-off; +12.7 ps own extraction | a957bd8, signoff-5, route-8 |
+| Shift mode at 10 ns, SS / FF | 0 | +125.9 / +12.5 ps sign-off; +117.3 / +12.7 ps own extraction | a957bd8, signoff-5, route-8 |
+| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 41.9 ps, 240.2 ps (`make clock-check`) | a957bd8, route-8 |
+| rclk_a, rclk_b insertion at SS | 150 ps | 112.9 / 112.1 ps (maximum, midway between early and late) | a957bd8, route-8 |
+| Capture data-minus-clock spread per port | 40 ps at every corner | A 21.3, B 21.4 ps at SS; 10.0, 9.2 ps at FF | a957bd8, route-8 |
+| Static IR drop per rail | 2% | VDD 1.34%, VSS 1.49% of 0.70 V at TT (9.4 and 10.4 mV) (sign-off `ir`) | a957bd8, signoff-5 |
+| Power on the workload run | none | 167.5 mW at TT (sign-off `power`, the macros' Liberty figure plus the specification's 2.5 and 1 mW each) | a957bd8, signoff-5 |
+| Constraints, exceptions, port skew, clock slew | as specified | sdc, exceptions, constrained and clocks pass; core_clk port skew 10.3 ps at SS, clock slew 34.9 ps at TT | a957bd8, signoff-5 |
+| DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows; LVS traces metal only, ASAP7 has no deck) | a957bd8, signoff-5 |
+| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | a957bd8, route-8 |
+| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | 53.7% placed (55.2% routed, not judged), core 202.5 x 162.0 um | a957bd8, route-8 |
+| Die area | at most 34,400 um2 | 34,362 um2, 206.6 x 166.3 um | a957bd8, route-8 |
+| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final`) | a957bd8, route-8 |
+| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,070 flops each (`make scan-shift`) | a957bd8, route-8 |
+| No control output unknown after reset, four-state | none | none, final and synthesized netlists (`make reset-x`) | a957bd8, route-8 |
+| SLVT share | at most 25% | 5.4% of 75,785 cells | a957bd8, route-8 |
+| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | a957bd8, signoff-5 |
+| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | a957bd8, signoff-5 |
+| Streaming misses per kcycle at 50 cycles, as the subchannels take reads (`+test=stream_miss`) | at least 900 | 915 (822 at 60 cycles, 529 at 100) | a957bd8, signoff-5 (bench-4) |
+| The same lookups in bursts of sixteen per port (`+test=stream_burst`) | recorded | 730: the 32-entry check queues bind | a957bd8, signoff-5 (bench-4) |
+| Decoder lines per kcycle (workload) | at least 1000 | 1000 | a957bd8, signoff-5 |
+| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | a957bd8, signoff-5 |
+| Coverage, lines and branches | 90% | 100% of 977 lines, 100% of 414 branches | a957bd8, signoff-5 |
+| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 30 of 30, 20 of 20 | a957bd8, signoff-5 |
+| Final netlist equal to the RTL | proof | equiv and rtl pass (260 of 63,078 points rest on random cycles) | a957bd8, signoff-5 |
+| Planned size | about 49,000 cells | 61,954 synthesized (corrected to about 60,000 for the pool, 1,379 more for the Q0 release), 75,785 routed with scan, tree and hold cells | a957bd8, route-8 |
 
 ## Layout of the repository
 
@@ -107,8 +107,8 @@ bench and sign-off's lock, design, bench, coverage and mutant checks; and synthe
 its timing and congestion checks, the placement check script, equivalence of the placed netlist, and sign-off's
 early check of the placed DEF. The routed steps run in `make signoff`. CI on a clean checkout of commit 5830763,
 with the two chains one after the other, passed in 48 minutes. A clean-checkout trial of the side-by-side form
-(`.ci/run` with an empty HOME, commit 6f7f16b) passed in 39 minutes while a whole sign-off run shared the
-machine. The early check sets that time: its exception audit is most of it (see the open items).
+(`.ci/run` with an empty HOME) passed in 39 minutes at commit 6f7f16b and in 40 minutes at commit a957bd8,
+both times while a whole sign-off run shared the machine. The early check sets that time: its exception audit is most of it (see the open items).
 
 A trial layout in another folder is built with `make layout BUILD=build/NAME` and judged with
 `signoff run signoff/chiffchaff.toml -D flow=build/NAME --only ... --out build/signoff/NAME`.
@@ -122,10 +122,11 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
   form (run record rate-1). No scheduler issues it, so it is recorded without a bound.
 - The planned size of about 49,000 cells became about 60,000 with the pool (60,575 at synthesis), mostly in
   the multiplexers that let either port fill any buffer and let each merge and the install read any buffer.
+  The Q0 compare of joining lookups added 1,379 more (61,954).
 - The mutant that survived on the RTL of 514bb5a (`csc_req_in.sv`, the late entry release inverted in the entry
   check) is no longer drawn, because that expression changed with the Q0 release. It acts only when no miss
   entry is left, and at most 15 of 16 can be reserved, so no test catches it.
-- CI takes about 39 minutes, over the 20 aimed at: sign-off's early check traces each functional port
+- CI takes about 40 minutes, over the 20 aimed at: sign-off's early check traces each functional port
   of the `shift` mode alone, because the shift constraints bound those ports with `set_max_delay`, and the
   specification gives them no budget in that mode. Dropping the bounds leaves 2,988 ports unconstrained, which
   the early check fails.
@@ -140,7 +141,14 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 
 ## Release
 
-Release 1.0 has not been made. Its candidate is this commit. Since signoff-4, the testbench's streaming-miss run
-issues lookups as two subchannels take reads, with the former form kept as `+test=stream_burst`, the RTL gives
-back a joining lookup's reservations in Q0 (run record bench-4), the CTS stage keeps every port buffer from
-later repairs, the layout was rebuilt as route-8, and the outline goal now follows the pool's placed area.
+The release candidate is commit a957bd8. `make signoff` on a clean checkout of it, with an empty build
+folder, ended `SIGNOFF PASS` (run record signoff-5, excerpt `runs/signoff-5-excerpt.txt`). Its recorded figures
+are committed as d26ffa5, which changes nothing else, and the release run (`signoff run
+signoff/chiffchaff.toml --release`) judges d26ffa5 in the same checkout and build folder. Its verdict has not
+been recorded yet.
+
+Since signoff-4, the testbench's streaming-miss run issues lookups as two subchannels take reads, with the
+former form kept as `+test=stream_burst`, the RTL gives back a joining lookup's reservations in Q0 (run record
+bench-4), the clock-tree stage keeps every port buffer from later repairs, the layout was rebuilt as route-8,
+and the outline goal now follows the pool's placed area. Every figure in the table above comes from a957bd8 or
+its RTL, and the hand-off views in `views/` are the ones that signoff-5 rebuilt and compared.
