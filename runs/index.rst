@@ -43,10 +43,12 @@ route-8     a957bd8   final (GDS)       func       0 (+56)   0         +12.7 FF 
 route-8     a957bd8   final (GDS)       shift      0 (+117)  0         +12.7 FF  -         0      -
 signoff-5   a957bd8   sign-off (PASS)   func       0 (+66)   0         +12.5 FF  -         0      13,095
 signoff-5   a957bd8   sign-off (PASS)   shift      0 (+126)  0         +12.5 FF  -         0      13,095
+release-1   d26ffa5   release (PASS)    func       0 (+66)   0         +12.5 FF  -         0      13,095
+release-1   d26ffa5   release (PASS)    shift      0 (+126)  0         +12.5 FF  -         0      13,095
 ==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
 
 The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.
 
 Records: synth-1, place-1, bench-1, place-2, route-1, route-2, bench-2, signoff-1, route-3, signoff-2, rate-1,
-route-4, route-5, signoff-3, outline-1, audit-1, bench-3, route-7, signoff-4, bench-4, route-8, signoff-5 (one
-file each in this folder). ``signoff.csv`` holds the figures that signoff-5 recorded.
+route-4, route-5, signoff-3, outline-1, audit-1, bench-3, route-7, signoff-4, bench-4, route-8, signoff-5,
+release-1 (one file each in this folder). ``signoff.csv`` holds the figures that signoff-5 recorded.

@@ -17,8 +17,8 @@ pins (red on M5 to the north and south, green on M4 to the east and west).
 The whole sign-off run of the release candidate, commit a957bd8 (`make signoff` on a clean checkout, run
 signoff-5), ended `SIGNOFF PASS chiffchaff: 29 passed; not applicable: frozen, antenna, levels, faults,
 record`. Every goal is met, among them streaming misses at 915 requests per kcycle against at least 900 and the
-die at 34,362 um2 against at most 34,400, and nothing is listed as pending. The release run is described in the
-Release section. Open items that no sign-off check judges are listed at the end.
+die at 34,362 um2 against at most 34,400, and nothing is listed as pending. The release run on commit d26ffa5,
+which adds the recorded figures, ended `SIGNOFF PASS` as well, so Release 1.0 is d26ffa5 (see Release). Open items that no sign-off check judges are listed at the end.
 
 ## Targets and results
 
@@ -143,9 +143,10 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 
 The release candidate is commit a957bd8. `make signoff` on a clean checkout of it, with an empty build
 folder, ended `SIGNOFF PASS` (run record signoff-5, excerpt `runs/signoff-5-excerpt.txt`). Its recorded figures
-are committed as d26ffa5, which changes nothing else, and the release run (`signoff run
-signoff/chiffchaff.toml --release`) judges d26ffa5 in the same checkout and build folder. Its verdict has not
-been recorded yet.
+are committed as d26ffa5, which changes nothing else. The release run (`signoff run signoff/chiffchaff.toml
+--release`) judged d26ffa5 in the same checkout and build folder and ended `SIGNOFF PASS chiffchaff: 30
+passed; not applicable: frozen, antenna, levels, faults`, with every recorded figure equal (run record
+release-1, excerpt `runs/release-1-excerpt.txt`). Release 1.0 is commit d26ffa5.
 
 Since signoff-4, the testbench's streaming-miss run issues lookups as two subchannels take reads, with the
 former form kept as `+test=stream_burst`, the RTL gives back a joining lookup's reservations in Q0 (run record
