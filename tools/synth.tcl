@@ -16,6 +16,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Units kept apart, for a count of each (the layout takes the flat netlist)
+if {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)} {
+    set_keep_hierarchy -all
+}
+
 read_rtl -top chiffchaff {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
@@ -35,5 +40,7 @@ synthesize -stages $out/stages
 report_results
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
+report_cell_usage > $out/cells_by_module.rpt
+write_register_record -stored $out/registers.tsv
 report_checks -group_path_count 20 > $out/paths.rpt
 write_netlist $out/chiffchaff.v
