@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(CONSTRAINTS)
 REPORTS := $(BUILD)/reports
 
-.PHONY: ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
+.PHONY: area ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
 .DELETE_ON_ERROR:
 
 all: place check-place
@@ -61,6 +61,12 @@ $(BUILD)/synth/inputs.sha256: FORCE
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	$(call run,synth,SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
 	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
+
+# Cells, area, flops, inverters and wide AND-OR cells of each unit, from a synthesis
+# that keeps the units apart
+area:
+	$(call run,area,SYNTH_DIR=$(BUILD)/area SYNTH_HIERARCHY=1 RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
+	@python3 scripts/area_table.py $(BUILD)/area/cells_by_module.rpt | tee $(BUILD)/area/units.txt
 
 # Layout stages, each from the checkpoint of the one before
 define layout_stage
