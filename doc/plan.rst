@@ -557,6 +557,15 @@ North and south pins are placed on M5, sized at two M5 tracks (96 nm) per pin, a
 Each interface keeps to its own span of its edge with its bits in order, and each request byte sits beside its
 mask bit, because the parity slice under them reads both.
 
+Each span is set by its distance from a point that it follows when the outline changes. The write-data spans
+keep to the west corners and the request span to the centre of the macro field, and neither of these moves with
+the outline. The scheduler and read-port spans keep their distance from the east corners, near their queues and
+the decoder. The decoder, reset and test spans are measured from the south corners, and the span of the
+``core_clk`` chains from both ends of the west edge. The tag stack keeps its place over the east pair of banks.
+For example, a placed area of 15,800 um2 gives a die of 196.5 x 158.2 um. The scheduler and read-port spans then
+move 10.1 um west and the top of the chains' span 8.1 um down. The other spans stay where they are, and the
+macros keep their distance from the core's west and north edges.
+
 Macro field
 ~~~~~~~~~~~
 

@@ -38,6 +38,7 @@ set bank_width [ord::dbu_to_microns [$bank_master_db getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master_db getHeight]]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set field_left [expr {$margin_x + $west_band}]
+set field_right [expr {$field_left + 4 * $pair_width + 3 * $bank_pair_gap}]
 set north_row_y [expr {$core_top - $north_band - $bank_height}]
 set south_row_y [expr {$north_row_y - $bank_row_gap - $bank_height}]
 set index -1
@@ -56,11 +57,17 @@ foreach bank $banks {
 set tags [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $tag_master" *] { get_full_name $cell }]]
 if {[llength $tags] != 4} { error "expected 4 tag macros of $tag_master, found [llength $tags]" }
 set tag_master_db [[ord::get_db] findMaster $tag_master]
+set tag_width [ord::dbu_to_microns [$tag_master_db getWidth]]
 set tag_height [ord::dbu_to_microns [$tag_master_db getHeight]]
+
+# Positions derived from the outline are rounded to 0.1 um, the precision of the settings,
+# because the pin placer shifts whole groups by several tracks when a macro or a span
+# moves by a few nm
+set tag_x [expr {round(10 * ($field_right - $tag_stack_inset - $tag_width)) / 10.0}]
 set tag_y [expr {$core_top - $tag_stack_top}]
 foreach tag $tags {
     set tag_y [expr {$tag_y - $tag_height}]
-    place_macro -macro_name $tag -location [list $tag_stack_x $tag_y] -orientation $tag_orientation
+    place_macro -macro_name $tag -location [list $tag_x $tag_y] -orientation $tag_orientation
     set tag_y [expr {$tag_y - $tag_gap}]
 }
 
@@ -91,12 +98,38 @@ proc port_bits {name} {
     return [lmap pair [lsort -integer -index 0 $bits] { lindex $pair 1 }]
 }
 
-proc pin_span {span names} {
-    lassign $span edge from to
+set die_right [expr {$core_right + $margin_x}]
+set die_top [expr {$core_top + $margin_y}]
+set field_centre [expr {($field_left + $field_right) / 2}]
+
+# A span's ends as distances from the die's lower left corner, rounded as the tag stack is
+proc span_ends {span} {
+    lassign $span edge from_anchor from to_anchor to
+    if {$edge in {top bottom}} {
+        set origin [dict create west 0 east $::die_right field $::field_centre]
+        set length $::die_right
+    } else {
+        set origin [dict create south 0 north $::die_top]
+        set length $::die_top
+    }
+    foreach anchor [list $from_anchor $to_anchor] {
+        if {![dict exists $origin $anchor]} { error "pin span {$span}: no anchor $anchor on the $edge edge" }
+    }
+    set from [expr {round(10 * ([dict get $origin $from_anchor] + $from)) / 10.0}]
+    set to [expr {round(10 * ([dict get $origin $to_anchor] + $to)) / 10.0}]
+    if {$from < 0 || $from >= $to || $to > $length} { error "pin span {$span} runs from $from to $to um, off its edge" }
+    list $edge $from $to
+}
+
+proc pin_region {edge from to names} {
     set pins {}
     foreach name $names { lappend pins {*}[port_bits $name] }
     set_io_pin_constraint -pin_names $pins -region $edge:$from-$to
     set_io_pin_constraint -group -order -pin_names $pins
+}
+
+proc pin_span {span names} {
+    pin_region {*}[span_ends $span] $names
 }
 
 set request_bytes {}
@@ -109,7 +142,7 @@ set read_a_data [port_bits rd_a_data]
 set read_b_data [port_bits rd_b_data]
 
 pin_span $pins_write_data_in {wdb_in}
-pin_span $pins_request [list {*}$request_bytes req_valid req_op req_port req_tag req_addr]
+pin_span $pins_request [list {*}$request_bytes req_ready req_valid req_op req_port req_tag req_addr]
 pin_span $pins_scheduler {fill_valid fill_port fill_tag fill_addr fill_credit wt_valid wt_addr wt_data wt_credit}
 pin_span $pins_write_data_out {wdb_out}
 pin_span $pins_read_a [list rd_a_valid rd_a_tag {*}[lrange $read_a_data 0 127] rclk_a {*}[lrange $read_a_data 128 end]]
@@ -120,11 +153,11 @@ pin_span $pins_test_control {core_rst_n scan_en test_mode}
 
 # The core_clk chains' ports are spread down the west edge, chain 0 at the top, since
 # their flops fill the whole height
-lassign $pins_scan_core edge from to
+lassign [span_ends $pins_scan_core] edge from to
 set slot [expr {($to - $from) / 16.0}]
 for {set chain 0} {$chain < 16} {incr chain} {
     set top_of_slot [expr {$to - $chain * $slot}]
-    pin_span [list $edge [expr {$top_of_slot - $slot}] $top_of_slot] [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    pin_region $edge [expr {$top_of_slot - $slot}] $top_of_slot [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 lassign $pin_layers horizontal vertical
 place_pins -hor_layers $horizontal -ver_layers $vertical

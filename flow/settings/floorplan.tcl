@@ -18,17 +18,19 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 # Macro field
-# Sixteen banks in two rows of four facing pairs, centred under the north band. Each
-# pair's inner channel holds the two update slices, which reach their bank's pins there.
+# Sixteen banks in two rows of four facing pairs, set in from the core's west and north
+# edges by the two bands. Each pair's inner channel holds the two update slices, which
+# reach their bank's pins there.
 set north_band 38.0
 set west_band 26.0
 set bank_channel 18.0
 set bank_pair_gap 1.0
 set bank_row_gap 8.0
 
-# Tag macros stacked in the north band, pins to the west, facing the Q1 and Q2 logic
+# Tag macros stacked in the north band over the east pair of banks, pins to the west,
+# facing the Q1 and Q2 logic. The inset is from the field's east end to the stack's east edge.
 set tag_orientation R0
-set tag_stack_x 138.0
+set tag_stack_inset 17.3
 set tag_stack_top 2.0
 set tag_gap 1.0
 
@@ -41,17 +43,21 @@ set macro_halo 2.0
 # Taps
 set tap_distance 25
 
-# Pin spans along each edge, in um from the die's lower left corner
-set pins_write_data_in {top 2 62}
-set pins_request {top 66 134}
-set pins_scheduler {top 158 192}
-set pins_write_data_out {bottom 2 62}
-set pins_read_a {bottom 100 134}
-set pins_read_b {bottom 158 192}
-set pins_decoder {right 8 76}
-set pins_scan_read {left 8 36}
-set pins_test_control {left 38 44}
-set pins_scan_core {left 46 150}
+# Pin spans
+# Each end of a span is a distance along its edge from an anchor, positive towards the
+# east or north: a corner of the die (west, east, south, north) or the centre of the macro
+# field (field). The scheduler and read ports follow the east corners, near their queues
+# and the decoder.
+set pins_write_data_in  {top    west  2      west  62}
+set pins_request        {top    field -33    field 35}
+set pins_scheduler      {top    east  -48.6  east  -14.6}
+set pins_write_data_out {bottom west  2      west  62}
+set pins_read_a         {bottom east  -106.6 east  -72.6}
+set pins_read_b         {bottom east  -48.6  east  -14.6}
+set pins_decoder        {right  south 8      south 76}
+set pins_scan_read      {left   south 8      south 36}
+set pins_test_control   {left   south 38     south 44}
+set pins_scan_core      {left   south 46     north -16.32}
 set pin_layers {M4 M5}
 
 # The specification's edges, which the placed pins must keep
