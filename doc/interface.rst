@@ -473,6 +473,8 @@ Tag mismatch                                               ``dec_chk_ok`` = 0, c
 Fill line with a stale generation                          Dropped and counted. The cache is unchanged.
 Fill line on a port other than its ``fill_port``           Dropped and counted as stale.
 Data line and fill line on the two ports in one cycle      Independent. Only data lines reach the decoder.
+Fill lines on both ports in one cycle                      Taken in turn. The other is taken one cycle later, before
+                                                           the port's next line.
 =========================================================  ===============================================================
 
 Resets

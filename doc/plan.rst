@@ -109,8 +109,9 @@ Units
      - 16 entries (line, slot, folded parity, fill state, generation), fill requests and credits
      - 1,400 flops
    * - ``csc_fill_unit``
-     - A pool of eight 512-bit fill buffers shared by both read ports, install sequencer (the installing
-       line's fill buffer serves as the install buffer)
+     - A pool of eight 512-bit fill buffers shared by both read ports and loaded over one fill line, one
+       merge read and the install read, install sequencer (the installing line's fill buffer serves as the
+       install buffer)
      - 4,300 flops
    * - ``csc_bank_array``
      - Sixteen symbol banks, each with its update slice (forward register, XOR, mask), lookup read mux
@@ -125,7 +126,7 @@ Units
      - Capture flops, elastic FIFO of ``ELASTIC_DEPTH`` beats, Gray pointers, one per read port
      - 2 x 1,600 flops
    * - ``csc_read_merge``
-     - First-beat and completed-line registers per port, check word from the queue or the fill buffer, tag match, round-robin arbiter, decoder register
+     - First-beat and completed-line registers per port, check word from the queue or the fill buffer, tag match, round-robin arbiters for the decoder and for the fill line, decoder register
      - 1,650 flops
    * - ``csc_wdb_pipe``
      - Two 576-bit register stages
@@ -193,7 +194,9 @@ A line never has two head entries, two fills or two ways.
 Pending lookups. When a pending lookup's data line reaches the merge, its check word is the fill line's slot
 XOR the stored parity, read from the line's fill buffer. The scheduler reads a lookup's data no earlier than
 ``FILL_LATENCY`` + 1 cycles after acceptance and behind every fill it has received by then on that port, and
-each port returns in order, so the fill is always in the buffer first. Because a line's port is addr[10], the
+each port returns in order, so the fill is always in the buffer first. A fill line that waits a cycle for the
+pool's fill line (see Read path) still arrives first, since the port's next line completes two cycles after it
+at the earliest. Because a line's port is addr[10], the
 fill and every lookup waiting for it share one port. A lookup of a line that is being installed takes the same
 path, with the fill already in its buffer.
 
@@ -275,7 +278,12 @@ its check word comes from the head entry or, for a pending lookup, from the fill
 gives the decoder register to one completed line per cycle, and the status reply only when neither port has one
 waiting. The completed-line register lets a line wait one cycle while the port's next first beat arrives, so the
 two ports completing a line in the same cycle lose nothing. A fill line (tag bit 7 set) goes to its fill buffer
-instead of the decoder.
+instead of the decoder, over one 512-bit fill line that both ports share. When both ports complete a fill line
+in the same cycle, a second round-robin arbiter takes one and the other waits a cycle in its completed-line
+register. The port's next line completes two cycles later at the earliest, so the wait costs nothing. Only the
+granted data line needs its check word, so the pool has one 32-bit read for both merges, selected by the
+decoder arbiter's grant in the grant cycle. A pending lookup's word is therefore read in the cycle its line
+leaves for the decoder, as before.
 
 Read latency budget, from the rclk edge that samples a line's second beat to the edge at which ``dec_valid`` is
 sampled:

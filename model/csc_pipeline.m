@@ -55,6 +55,10 @@ const
   -- when a request of its line in Q2 did not hit and is not a dropped lookup.
   Q0_JOIN: 0;
 
+  -- Fill lines of both ports that reach the merge in one cycle go in turn
+  -- over the pool's one fill line, and the other waits a cycle: 0 no, 1 yes.
+  FILL_TURNS: 1;
+
 type
   Line: 0..LINE_COUNT-1;
   SetIndex: 0..1;
@@ -230,6 +234,7 @@ var
   dram: array [Line] of Words;
   requests: array [Port] of RequestQueue;
   returns: array [Port] of ReadReturn;
+  fill_priority: Port;
   port_reset: array [Port] of ResetPhase;
   reset_clocks: 0..RESET_CYCLES;
   requests_left: 0..REQUEST_BUDGET;
@@ -758,6 +763,11 @@ end;
 
 -- Read side of the block, in the cycle a line arrives
 
+function FillReturn(port: Port): boolean;
+begin
+  return returns[port].valid & returns[port].kind = FillRead;
+end;
+
 procedure Arrive(port: Port);
 var
   item: ReadReturn;
@@ -805,6 +815,11 @@ procedure Issue(port: Port);
 var
   request: FillRequest;
 begin
+  -- A port's lines are two cycles apart in the block, so none
+  -- completes over a line that waits.
+  if returns[port].valid then
+    return;
+  end;
   if requests[port].count > 0 then
     request := requests[port].item[0];
     PopRequest(port);
@@ -850,6 +865,7 @@ var
   old_victim_done: boolean;
   old_tag_done: boolean;
   freeable: array [BufferIndex] of boolean;
+  waits: array [Port] of boolean;
   leaving: EntryFlags;
   write: BankWrite;
   fill_next: FillRequest;
@@ -1659,7 +1675,13 @@ begin
 
   -- Read side
   for port: Port do
-    if returns[port].valid then
+    waits[port] := FILL_TURNS = 1 & port != fill_priority & FillReturn(port) & FillReturn(1 - port);
+  end;
+  for port: Port do
+    if returns[port].valid & !waits[port] then
+      if FillReturn(port) then
+        fill_priority := 1 - port;
+      end;
       Arrive(port);
     end;
   end;
@@ -1796,6 +1818,7 @@ begin
   install.tag_done := false;
   install.blocked := 0;
   bubble_given := false;
+  fill_priority := 0;
   for buffer: BufferIndex do
     ClearBuffer(buffer);
   end;

@@ -337,7 +337,7 @@ module chiffchaff #(
   logic [3:0]        buffer_alloc_owner;
   logic [1:0]        fill_line_valid;
   logic [1:0][7:0]   fill_line_tag;
-  logic [1:0][511:0] fill_line_data;
+  logic [511:0]      fill_line_data;
   logic [1:0]        fill_take;
   logic [1:0][BUFFER_BITS-1:0] fill_take_buffer;
   logic [1:0]        stale;
@@ -433,9 +433,9 @@ module chiffchaff #(
   // fill buffers and install
   logic [1:0]        fb_release;
   logic [1:0][BUFFER_BITS-1:0] fb_release_buffer;
-  logic [1:0][BUFFER_BITS-1:0] fb_read_buffer;
-  logic [1:0][3:0]   fb_read_slot;
-  logic [1:0][31:0]  fb_read_word;
+  logic [BUFFER_BITS-1:0] fb_read_buffer;
+  logic [3:0]        fb_read_slot;
+  logic [31:0]       fb_read_word;
   logic [15:0]       install_write;
   logic [6:0]        install_word;
   logic [63:0]       install_data;

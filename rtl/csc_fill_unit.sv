@@ -24,7 +24,7 @@ module csc_fill_unit #(
   input  logic [43:11]        check_base,
 
   // fill lines
-  input  logic [1:0][511:0]   fill_line_data,
+  input  logic [511:0]        fill_line_data,
   input  logic [1:0]                    fill_take,
   input  logic [1:0][BUFFER_BITS-1:0]   fill_take_buffer,
 
@@ -42,9 +42,9 @@ module csc_fill_unit #(
   input  logic [BUFFER_BITS-1:0]        q3_buffer,
   input  logic [1:0]                    fb_release,
   input  logic [1:0][BUFFER_BITS-1:0]   fb_release_buffer,
-  input  logic [1:0][BUFFER_BITS-1:0]   fb_read_buffer,
-  input  logic [1:0][3:0]     fb_read_slot,
-  output logic [1:0][31:0]    fb_read_word,
+  input  logic [BUFFER_BITS-1:0]        fb_read_buffer,
+  input  logic [3:0]          fb_read_slot,
+  output logic [31:0]         fb_read_word,
 
   // miss queue side of the install
   output logic                install_active,
@@ -263,7 +263,7 @@ module csc_fill_unit #(
     end
   end
 
-  // buffer data, loaded from the port that takes the buffer's fill
+  // buffer data, loaded from the one fill line of the cycle
   for (genvar buffer = 0; buffer < FILL_BUFFERS; buffer++) begin : g_buffer
     logic         data_clk;
     logic [511:0] data;
@@ -276,21 +276,19 @@ module csc_fill_unit #(
     );
 
     always_ff @(posedge data_clk) begin
-      data <= taken[buffer][1] ? fill_line_data[1] : fill_line_data[0];
+      data <= fill_line_data;
     end
 
     assign buffer_data[buffer] = data;
   end
 
-  // fill words for pending lookups at the merge
+  // fill word for the pending lookup granted at the merge
   always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      fb_read_word[port] = 32'd0;
-      for (int buffer = 0; buffer < FILL_BUFFERS; buffer++) begin
-        for (int slot = 0; slot < 16; slot++) begin
-          if (fb_read_buffer[port] == BUFFER_BITS'(buffer) && fb_read_slot[port] == 4'(slot))
-            fb_read_word[port] = fb_read_word[port] | buffer_data[buffer][32 * slot +: 32];
-        end
+    fb_read_word = 32'd0;
+    for (int buffer = 0; buffer < FILL_BUFFERS; buffer++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        if (fb_read_buffer == BUFFER_BITS'(buffer) && fb_read_slot == 4'(slot))
+          fb_read_word = fb_read_word | buffer_data[buffer][32 * slot +: 32];
       end
     end
   end
@@ -473,6 +471,10 @@ module csc_fill_unit #(
     if (!rst_n && (&reset_low))
       reset_seen <= 1'b1;
   end
+
+  // one fill line a cycle
+  one_fill_a_cycle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(fill_take[0] && fill_take[1]));
 
   // a fill lands in a waiting buffer of its own port, and a held buffer gains no reader
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

@@ -1,10 +1,11 @@
 // The merge joins each port's two beats in a first-beat register and a
 // completed-line register, so a completed line can wait one cycle while the
 // port's next first beat arrives. Fill lines (tag bit 7 set) go to the fill unit
-// for one cycle. Data lines are matched against the head of their port's check
-// queue, a pending lookup's word is read from whichever pool buffer its entry
-// names, and a round-robin arbiter moves one line per cycle into the decoder
-// register, which the status reply takes only when no line waits.
+// over one shared line, one port a cycle, so a fill line that meets the other
+// port's waits a cycle. Data lines are matched against the head of their port's
+// check queue, and a round-robin arbiter moves one line per cycle into the
+// decoder register, which the status reply takes only when no line waits. The
+// granted port's pending lookup reads its word from the pool in the grant cycle.
 module csc_read_merge #(
   parameter int FILL_BUFFERS,
   localparam int BUFFER_BITS = $clog2(FILL_BUFFERS)
@@ -28,17 +29,17 @@ module csc_read_merge #(
   input  logic [1:0][31:0]  cq_word,
   output logic [1:0]        cq_pop,
 
-  // fill-buffer words for pending lookups
-  output logic [1:0][BUFFER_BITS-1:0] fb_read_buffer,
-  output logic [1:0][3:0]   fb_read_slot,
-  input  logic [1:0][31:0]  fb_read_word,
+  // fill-buffer word for the granted pending lookup
+  output logic [BUFFER_BITS-1:0] fb_read_buffer,
+  output logic [3:0]        fb_read_slot,
+  input  logic [31:0]       fb_read_word,
   output logic [1:0]        fb_release,
   output logic [1:0][BUFFER_BITS-1:0] fb_release_buffer,
 
-  // fill lines to the fill unit
+  // fill lines to the fill unit, one port a cycle
   output logic [1:0]        fill_line_valid,
   output logic [1:0][7:0]   fill_line_tag,
-  output logic [1:0][511:0] fill_line_data,
+  output logic [511:0]      fill_line_data,
 
   // status reply
   input  logic              stat_valid,
@@ -63,6 +64,8 @@ module csc_read_merge #(
   logic [1:0][511:0] line_data;
   logic [1:0]        request;
   logic [1:0]        grant;
+  logic [1:0]        fill_request;
+  logic [1:0]        fill_grant;
   logic [1:0]        line_match;
   logic [1:0][31:0]  check_word;
 
@@ -70,7 +73,7 @@ module csc_read_merge #(
     logic         first_valid;
     logic [7:0]   first_tag;
     logic [7:0]   joined_tag;
-    logic [511:0] joined_data;
+    logic [511:0] joined_data_n;
     logic         joined_valid;
     logic [255:0] first_data;
     logic         first_clk;
@@ -111,17 +114,20 @@ module csc_read_merge #(
       .gated_clk   (line_clk)
     );
 
+    // The completed line is stored inverted. The kit's scan flop has only an
+    // inverted output, so the first beat's output and the line's readers then
+    // need no inverter.
     always_ff @(posedge line_clk) begin
-      joined_tag  <= first_tag;
-      joined_data <= {beat_data[port], first_data};
+      joined_tag    <= first_tag;
+      joined_data_n <= ~{beat_data[port], first_data};
     end
 
     assign line_tag[port]  = joined_tag;
-    assign line_data[port] = joined_data;
+    assign line_data[port] = ~joined_data_n;
 
     // A port's lines complete at least two cycles apart and a waiting line is
     // granted in the next cycle, so a line never completes over a waiting one.
-    assign line_leaves = grant[port] | line_tag[port][7];
+    assign line_leaves = grant[port] | fill_grant[port];
 
     always_ff @(posedge clk) begin
       if (!port_rst_n[port])
@@ -135,20 +141,17 @@ module csc_read_merge #(
     assign line_valid[port] = joined_valid;
 
     // fill lines
-    assign fill_line_valid[port] = line_valid[port] & line_tag[port][7] & port_rst_n[port];
+    assign fill_request[port]    = line_valid[port] & line_tag[port][7] & port_rst_n[port];
+    assign fill_line_valid[port] = fill_grant[port];
     assign fill_line_tag[port]   = line_tag[port];
-    assign fill_line_data[port]  = line_data[port];
 
     // check word from the queue head or, while the lookup was pending, from the fill
     assign request[port]    = line_valid[port] & ~line_tag[port][7] & port_rst_n[port];
     assign line_match[port] = cq_valid[port] & (cq_tag[port] == line_tag[port]) & ~fault;
 
-    assign fb_read_buffer[port] = cq_buffer[port];
-    assign fb_read_slot[port]   = cq_slot[port];
-
     always_comb begin
       if (cq_pending[port])
-        check_word[port] = fb_read_word[port] ^ cq_word[port];
+        check_word[port] = fb_read_word ^ cq_word[port];
       else
         check_word[port] = cq_word[port];
     end
@@ -190,6 +193,30 @@ module csc_read_merge #(
     else if (grant[1])
       priority_port <= 1'b0;
   end
+
+  // The pool has one read for both merges, since only the granted line takes
+  // its word. The other port's check word is then wrong, but never loaded.
+  assign fb_read_buffer = grant[1] ? cq_buffer[1] : cq_buffer[0];
+  assign fb_read_slot   = grant[1] ? cq_slot[1] : cq_slot[0];
+
+  // Fill lines of both ports in one cycle go in turn. The other port's next line
+  // completes two cycles later at the earliest, so a fill line waits one cycle
+  // at most.
+  logic fill_priority;
+
+  assign fill_grant[0] = fill_request[0] & (~fill_request[1] | ~fill_priority);
+  assign fill_grant[1] = fill_request[1] & (~fill_request[0] | fill_priority);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_priority <= 1'b0;
+    else if (fill_grant[0])
+      fill_priority <= 1'b1;
+    else if (fill_grant[1])
+      fill_priority <= 1'b0;
+  end
+
+  assign fill_line_data = fill_grant[1] ? line_data[1] : line_data[0];
 
   // decoder register
   logic         dec_load;
@@ -234,11 +261,17 @@ module csc_read_merge #(
     .gated_clk   (dec_clk)
   );
 
+  // The decoder's data is stored inverted, so that the flops drive the pins
+  // without an inverter.
+  logic [543:0] dec_data_n;
+
   always_ff @(posedge dec_clk) begin
     dec_port   <= next_port;
     dec_chk_ok <= next_chk_ok;
     dec_tag    <= next_tag;
-    dec_data   <= next_data;
+    dec_data_n <= ~next_data;
   end
+
+  assign dec_data = ~dec_data_n;
 
 endmodule
