@@ -50,7 +50,7 @@ module csc_bank_array (
     logic [6:0]  word_q4;
     logic        half_q4;
     logic [31:0] parity_q4;
-    logic [63:0] forward_word;
+    logic [63:0] forward_word_n;
     logic [63:0] read_data;
     logic [63:0] stored;
     logic [31:0] old_half;
@@ -99,12 +99,14 @@ module csc_bank_array (
       .gated_clk   (forward_clk)
     );
 
+    // The forwarded word is held as its complement, because the kit's scan flop
+    // has only an inverted output and the forwarding mux wants the true word.
     always_ff @(posedge forward_clk) begin
-      forward_word <= merged;
+      forward_word_n <= ~merged;
     end
 
     // update loop
-    assign stored   = forward_q4 ? forward_word : read_data;
+    assign stored   = forward_q4 ? ~forward_word_n : read_data;
     assign old_half = half_q4 ? stored[63:32] : stored[31:0];
     assign new_half = old_half ^ parity_q4;
     assign merged   = half_q4 ? {new_half, stored[31:0]} : {stored[63:32], new_half};

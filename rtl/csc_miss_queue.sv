@@ -494,7 +494,7 @@ module csc_miss_queue #(
   logic [1:0]  resend_stage;
   logic [3:0]  resend_index;
   logic [33:0] resend_line;
-  logic [43:6] resend_addr;
+  logic [43:6] resend_addr_n;
   logic [15:0] resend_waiting;
   logic [15:0] resend_ready;
   logic [3:0]  line_index;
@@ -545,7 +545,7 @@ module csc_miss_queue #(
     if (resend_stage == 2'd1)
       resend_line <= install_line;
     if (resend_stage == 2'd2)
-      resend_addr <= line_address(check_base, resend_line);
+      resend_addr_n <= ~line_address(check_base, resend_line);
   end
 
   // fill request register
@@ -556,22 +556,24 @@ module csc_miss_queue #(
       fill_valid <= (q3_valid & q3_send) | resend_grant;
   end
 
-  logic [6:0]  fill_entry;
+  // The fill tag and the resend address are held as complements, because the
+  // kit's scan flop has only an inverted output.
+  logic [6:0]  fill_entry_n;
   logic [43:6] fill_line_addr;
 
   always_ff @(posedge clk) begin
     if (q3_valid & q3_send) begin
       fill_port      <= q3_port;
-      fill_entry     <= {generation[target_index], target_index};
+      fill_entry_n   <= ~{generation[target_index], target_index};
       fill_line_addr <= q3_line_addr;
     end else if (resend_grant) begin
       fill_port      <= resend_port;
-      fill_entry     <= {generation[resend_index], resend_index};
-      fill_line_addr <= resend_addr;
+      fill_entry_n   <= ~{generation[resend_index], resend_index};
+      fill_line_addr <= ~resend_addr_n;
     end
   end
 
-  assign fill_tag  = {1'b1, fill_entry};
+  assign fill_tag  = {1'b1, ~fill_entry_n};
   assign fill_addr = {fill_line_addr, 6'd0};
 
   assign buffer_alloc       = (q3_valid & q3_send) | resend_grant;

@@ -92,8 +92,12 @@ module csc_pipeline #(
   end
 
   // Q1
+  //
+  // A register named with _n holds the complement of its value, because the
+  // kit's scan flop has only an inverted output. That saves the inverter behind
+  // the flop where the value is read or copied.
   logic q1_clk;
-  logic [7:0] q1_tag;
+  logic [7:0] q1_tag_n;
 
   csc_clock_gate u_q1_gate (
     .clk         (clk),
@@ -104,7 +108,7 @@ module csc_pipeline #(
 
   always_ff @(posedge q1_clk) begin
     q1_update <= q0_update;
-    q1_tag    <= q0_tag;
+    q1_tag_n  <= ~q0_tag;
     q1_addr   <= q0_addr;
   end
 
@@ -121,7 +125,7 @@ module csc_pipeline #(
 
   always_ff @(posedge q2_clk) begin
     q2_update <= q1_update;
-    q2_tag    <= q1_tag;
+    q2_tag    <= ~q1_tag_n;
     q2_addr   <= q1_addr;
   end
 
@@ -156,17 +160,23 @@ module csc_pipeline #(
     .gated_clk   (q3_clk)
   );
 
+  logic [43:6] q3_line_addr_n;
+  logic [31:0] q3_parity_n;
+
   always_ff @(posedge q3_clk) begin
-    q3_update    <= q2_update;
-    q3_hit       <= q2_hit;
-    q3_way       <= q2_way;
-    q3_tag       <= q2_tag;
-    q3_addr      <= q2_addr;
-    q3_line_addr <= q2_line_addr;
-    q3_word      <= {q2_addr[15:12], q2_addr[9:7]};
-    q3_half      <= q2_addr[6];
-    q3_parity    <= q2_update ? q2_parity : 32'd0;
+    q3_update      <= q2_update;
+    q3_hit         <= q2_hit;
+    q3_way         <= q2_way;
+    q3_tag         <= q2_tag;
+    q3_addr        <= q2_addr;
+    q3_line_addr_n <= ~q2_line_addr;
+    q3_word        <= {q2_addr[15:12], q2_addr[9:7]};
+    q3_half        <= q2_addr[6];
+    q3_parity_n    <= ~(q2_update ? q2_parity : 32'd0);
   end
+
+  assign q3_line_addr = ~q3_line_addr_n;
+  assign q3_parity    = ~q3_parity_n;
 
   // Q4
   logic        q4_clk;
@@ -205,7 +215,7 @@ module csc_pipeline #(
   logic [3:0]  q5_slot;
   logic        q5_port;
   logic [43:6] q5_line_addr;
-  logic [31:0] q5_word;
+  logic [31:0] q5_word_n;
   logic [BUFFER_BITS-1:0] q5_buffer;
 
   csc_clock_gate u_q5_gate (
@@ -224,7 +234,7 @@ module csc_pipeline #(
     q5_port      <= q4_port;
     q5_set       <= q4_set;
     q5_line_addr <= q4_line_addr;
-    q5_word      <= q4_hit ? q4_result : q4_stored;
+    q5_word_n    <= ~(q4_hit ? q4_result : q4_stored);
     q5_buffer    <= q4_buffer;
   end
 
@@ -237,11 +247,11 @@ module csc_pipeline #(
   assign queue_pending  = ~q5_hit;
   assign queue_buffer   = q5_buffer;
   assign queue_slot     = q5_slot;
-  assign queue_word     = q5_word;
+  assign queue_word     = ~q5_word_n;
 
   assign wt_push      = q5_write;
   assign wt_push_addr = {q5_line_addr, q5_slot};
-  assign wt_push_data = q5_word;
+  assign wt_push_data = ~q5_word_n;
 
   assign pipe_empty = ~(q1_valid | q2_valid | q3_valid | q4_valid | q5_valid);
 

@@ -363,12 +363,18 @@ module csc_req_in #(
       ready_next = 1'b0;
   end
 
+  // The flop holds the complement, because the kit's scan flop has only an
+  // inverted output, so the pin is driven with no inverter.
+  logic req_ready_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      req_ready <= 1'b0;
+      req_ready_n <= 1'b1;
     else
-      req_ready <= ready_next;
+      req_ready_n <= ~ready_next;
   end
+
+  assign req_ready = ~req_ready_n;
 
   // Assertions wait until a reset from the pin has acted. The synchronizer's
   // start state alone can give two reset cycles, so the flag waits for three,

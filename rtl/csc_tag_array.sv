@@ -56,6 +56,12 @@ module csc_tag_array (
   logic [63:0][3:0] valid_bits;
   logic [63:0][2:0] lru_bits;
 
+  // The pseudo-LRU bits and the install set's copy are held as complements,
+  // because the kit's scan flop has only an inverted output.
+  logic [63:0][2:0] lru_bits_n;
+
+  assign lru_bits = ~lru_bits_n;
+
   // tag macros
   logic              tag_write;
   logic [3:0][27:0]  stored_tag;
@@ -95,6 +101,8 @@ module csc_tag_array (
   // victim choice
   logic [3:0] set_valid;
   logic [2:0] set_lru;
+  logic [3:0] set_valid_n;
+  logic [2:0] set_lru_n;
   logic [3:0] excluded;
   logic [3:0] excluded_before;
   logic [3:0] q2_hits;
@@ -106,9 +114,12 @@ module csc_tag_array (
   // the install itself changes that set's valid bits meanwhile, and a touch by
   // the request that has just left Q2 is on a way that is excluded anyway.
   always_ff @(posedge clk) begin
-    set_valid <= valid_bits[install_set];
-    set_lru   <= lru_bits[install_set];
+    set_valid_n <= ~valid_bits[install_set];
+    set_lru_n   <= ~lru_bits[install_set];
   end
+
+  assign set_valid = ~set_valid_n;
+  assign set_lru   = ~set_lru_n;
 
   assign lru_way = set_lru[0] ? {1'b1, set_lru[2]} : {1'b0, set_lru[1]};
 
@@ -214,16 +225,16 @@ module csc_tag_array (
   always_ff @(posedge clk) begin
     if (!rst_n || invalidate) begin
       valid_bits <= '0;
-      lru_bits   <= '0;
+      lru_bits_n <= '1;
     end else begin
       if (victim_take)
         valid_bits[install_set][victim_way] <= 1'b0;
       if (install_valid) begin
         valid_bits[install_set][install_way] <= 1'b1;
-        lru_bits[install_set] <= touched(lru_bits[install_set], install_way);
+        lru_bits_n[install_set] <= ~touched(lru_bits[install_set], install_way);
       end
       if (q2_hit)
-        lru_bits[q2_set] <= touched(lru_bits[q2_set], q2_way);
+        lru_bits_n[q2_set] <= ~touched(lru_bits[q2_set], q2_way);
     end
   end
 

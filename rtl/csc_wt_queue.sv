@@ -175,14 +175,18 @@ module csc_wt_queue (
     .gated_clk   (out_clk)
   );
 
-  logic [43:2] wt_word_addr;
+  // The output words are held as complements, because the kit's scan flop has
+  // only an inverted output, so the pins are driven with no inverter.
+  logic [43:2] wt_word_addr_n;
+  logic [31:0] wt_data_n;
 
   always_ff @(posedge out_clk) begin
-    wt_word_addr <= entry_addr[read_pointer];
-    wt_data      <= entry_data[read_pointer];
+    wt_word_addr_n <= ~entry_addr[read_pointer];
+    wt_data_n      <= ~entry_data[read_pointer];
   end
 
-  assign wt_addr = {wt_word_addr, 2'b00};
+  assign wt_addr = {~wt_word_addr_n, 2'b00};
+  assign wt_data = ~wt_data_n;
 
   // victim exclusion
   always_comb begin
