@@ -2,12 +2,10 @@
 # A 1.25:1 core at 53% utilization of the placed area (cells with their scan flops, port
 # buffers and taps, and the macros), inside 2 um margins. The placed area is that of the
 # last placement, because the swap to scan flops and the port buffers come after the
-# floorplan. With the fill-buffer pool it was estimated at 17,463 um2 from the synthesized
-# area (14,990 um2 times the ratio 1.165 of the freeze's placement), and placed at 17,480.
-# The floorplan puts the core on whole rows and sites and the margins on the grid outside
-# it: a core of 202.5 x 162.0 um and a die of 206.6 x 166.3 um. When the RTL moves the
+# floorplan: 16,720 um2 for the synthesized area of 14,277 um2. The floorplan puts the core
+# on whole rows and sites and the margins on the grid outside it. When the RTL moves the
 # placed area, only placed_area changes.
-set placed_area 17463
+set placed_area 16720
 set target_utilization 0.53
 set utilization_tolerance 0.02
 set aspect_ratio 1.25
