@@ -394,3 +394,58 @@ Rate change
        ordering).
      - ``+test=stream_miss`` (915 per kcycle), the miss queue's assertions in every run, and the pipeline model
        with the Q0 release (run record bench-4)
+
+Area recovery
+-------------
+
+Release 1.1 recovers area at the same function, sizes, rates and latency. The job was reviewed in the same way
+before any change, against the requirements, the specification and release 1.0's run records, which gave rows A1
+to A5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - One shared pool read for the merges and the install. In the paced stream each check line has sixteen
+       lookups that read a word at the merge and an install that reads eight words, so the shared read would
+       bound the rate near 667 per kcycle and slow the installs. A form that fetched a word ahead of the grant
+       could leave a completed line waiting for it, and the read side never stalls.
+     - serious
+     - The install keeps its own read. Only the two merges share one 32-bit read, selected by the decoder
+       arbiter's grant in the grant cycle, with no fetch ahead (specification, section Read path).
+     - ``+test=stream_miss`` (915 per kcycle), run record area-2
+   * - A2
+     - Register polarity is one switch for the whole design. Without it, the read ports' capture rows could
+       get an inverter between pin and flop, which the clock-tree stage refuses and which adds to the capture
+       spread, and the crossings' registers could change.
+     - serious
+     - Under the register policy ``keep`` the switch changes nothing, so it stays. Registers store the
+       complement only where the RTL names them so, and none of them is named by the constraints, the sign-off
+       configuration or the layout scripts.
+     - Run records area-1 and area-2, the crossing check and the capture figures of route-9
+   * - A3
+     - The depth rule picks ``ELASTIC_DEPTH`` by the synthesis nearest the planned 49,000 cells. A smaller
+       block could seem to call for another depth.
+     - minor
+     - Every deeper FIFO adds cells, so depth 4, the smallest that covers the crossing, stays the nearest.
+       The depth is unchanged.
+     - Specification, section Units
+   * - A4
+     - The own equivalence check passes on a trial netlist, but sign-off's ``equiv`` and ``rtl`` checks compare
+       the routed netlist, so a polarity change could pass one and fail the other.
+     - moderate
+     - Both sign-off checks were run on the first trial layout of the new RTL before the full run.
+     - Run record area-2 (trial layout), signoff-6
+   * - A5
+     - The bench is locked for this release. A row in its pending list leaves the verdict open, and a release
+       run allows nothing open, so a change that needs a bench change stops the release.
+     - moderate
+     - Only changes that the locked bench covers at the coverage and mutant bars were made, and the bench has
+       no pending row.
+     - ``make bench``, release run release-2
