@@ -150,6 +150,14 @@ reads a 64-bit word from any buffer. The registers grew from 18,035 to 19,776. T
 about 60,000 cells, and nothing was added to reach it or cut to stay under it. The Q0 compare that lets
 joining lookups take no fill buffer (run record bench-4) added 1,379 cells, for 61,954 at synthesis.
 
+Release 1.1 recovered area with the function, these sizes and the rates unchanged (run records area-1 and
+area-2). The pool now takes fill lines over one 512-bit line shared by the ports, and the two merges share one
+32-bit read (see Read path), which took the fill unit from 16,157 to 9,734 cells. The scan flop's only output
+is inverted, so registers that are copies, drive pins or feed logic that wants the complement store it, and
+their names end in ``_n``. That removed 4,224 of 10,152 inverters. The block synthesizes to 52,533 cells and
+9,573 um2 of standard cells. ``ELASTIC_DEPTH`` stays at 4, since every deeper FIFO adds cells and 4 is still
+the depth nearest the planned size.
+
 Misses, fills and ordering
 --------------------------
 
@@ -495,12 +503,16 @@ Streaming misses, requests per kcycle                  50 cycles    60 cycles   
 Paced, joins released in Q1 (RTL of 514bb5a)           789          752          538          bench-4
 Paced, waiting-line lookups released in Q0             915          822          529          bench-4
 Burst, pool of 8, joins released in Q1 or Q0           730                                    bench-4
+Paced, release 1.1 (one fill line, one merge read)     915          822          529          area-2
+Burst, release 1.1                                     730                                    area-2
 Burst, two buffers per port, 32 entries (a50a294)      210          210          174          rate-1
 Burst, pool of 6, joins released in Q1, 32 entries     667          622          404          rate-1
 Burst, pool of 10, joins released in Q1, 40 entries    941          869          614          rate-1
 =====================================================  ===========  ===========  ===========  ==========
 
-The goal of 900 applies to the paced stream at 50 cycles. The figures at 60 and 100 cycles, where the check
+Release 1.1 loads the pool over one fill line and reads it by one merge read, and its rates are those of
+release 1.0 in every run, because a fill line waits only when both ports fill in one cycle and only the granted
+line needs its word. The goal of 900 applies to the paced stream at 50 cycles. The figures at 60 and 100 cycles, where the check
 queues bind, are given for information.
 
 ================================  ======  ======================================================================
@@ -547,17 +559,23 @@ core. The die is 12% larger than the outline of RTL freeze, and the pool account
 60% (run outline-1) fitted the die of RTL freeze, 194.1 x 156.3 um, and closed timing with the read ports'
 pins moved 10 um west, but the rule is 53%, so the outline stays at the larger die.
 
+Release 1.1 synthesizes to 14,277 um2 with the macros, against 15,119 um2 before. Its placement with scan
+flops, port buffers and taps measured 16,720 um2, which is the placed area that the floorplan now takes. At 53%
+and 1.25:1 the core is 198.1 x 158.5 um on whole rows and sites, and the die is 202.2 x 162.8 um (32,916 um2,
+4% less than release 1.0's 34,362). The placed design covers 53.2% of the core (run route-9). The macro field
+keeps its distance from the core's west and north edges, and the pins follow the outline as described below.
+
 Pins and edges
 ~~~~~~~~~~~~~~
 
 ===========  ====================================================================  ======  ==================
 Edge         Ports                                                                 Pins    Length at 2 tracks
 ===========  ====================================================================  ======  ==================
-North        Requests and ``core_clk`` (centre), fill and write-through            1,343   129 um of 203
+North        Requests and ``core_clk`` (centre), fill and write-through            1,343   129 um of 202
              (east part), ``wdb_in`` (west part)
-South        Read ports with ``rclk_a`` and ``rclk_b`` (east part),                1,108   106 um of 203
+South        Read ports with ``rclk_a`` and ``rclk_b`` (east part),                1,108   106 um of 202
              ``wdb_out`` (west part)
-East         Decoder                                                               555     53 um of 162
+East         Decoder                                                               555     53 um of 163
 West         Resets and test                                                       45
 ===========  ====================================================================  ======  ==================
 
@@ -570,9 +588,8 @@ keep to the west corners and the request span to the centre of the macro field, 
 the outline. The scheduler and read-port spans keep their distance from the east corners, near their queues and
 the decoder. The decoder, reset and test spans are measured from the south corners, and the span of the
 ``core_clk`` chains from both ends of the west edge. The tag stack keeps its place over the east pair of banks.
-For example, a placed area of 15,800 um2 gives a die of 196.5 x 158.2 um. The scheduler and read-port spans then
-move 10.1 um west and the top of the chains' span 8.1 um down. The other spans stay where they are, and the
-macros keep their distance from the core's west and north edges.
+Release 1.1's die is 4.4 um narrower and 3.5 um lower than release 1.0's, so the scheduler and read-port spans
+moved 4.4 um west and the top of the chains' span 3.5 um down, and the other spans stayed where they were.
 
 Macro field
 ~~~~~~~~~~~
