@@ -7,16 +7,16 @@ chiffchaff,bench_stream_burst_requests_per_kcycle,730
 chiffchaff,bench_stream_miss_100_requests_per_kcycle,529
 chiffchaff,bench_stream_miss_60_requests_per_kcycle,822
 chiffchaff,bench_stream_miss_requests_per_kcycle,915
-chiffchaff,cell_area_um2,13095.1
-chiffchaff,core_area_um2,32805
-chiffchaff,die_area_um2,34362.4
-chiffchaff,excepted_endpoints,19584
+chiffchaff,cell_area_um2,12139
+chiffchaff,core_area_um2,31392.4
+chiffchaff,die_area_um2,32916.3
+chiffchaff,excepted_endpoints,19586
 chiffchaff,exceptions,12
-chiffchaff,hold_slack_ns,0.012522
+chiffchaff,hold_slack_ns,0.01116
 chiffchaff,max_delays_ns,1
 chiffchaff,period_ns,1
-chiffchaff,power_mw,167.498
-chiffchaff,setup_slack_ns,0.065701
-chiffchaff,synth_cells,61934
-chiffchaff,timed_endpoints,86819
-chiffchaff,wire_length_um,892355
+chiffchaff,power_mw,166.977
+chiffchaff,setup_slack_ns,0.065566
+chiffchaff,synth_cells,52513
+chiffchaff,timed_endpoints,86823
+chiffchaff,wire_length_um,768777
