@@ -1,14 +1,14 @@
 Chiffchaff-CSC integration notes
 ================================
 
-Chiffchaff-CSC is handed to the chip as one flat hard block, ``chiffchaff``, in ASAP7. It is a rectangle of 206.6
-x 166.3 um with 16 symbol banks and 4 tag macros, signals on M1 to M7 and its supply on M8 and M9. Its function,
+Chiffchaff-CSC is handed to the chip as one flat hard block, ``chiffchaff``, in ASAP7. It is a rectangle of 202.2
+x 162.8 um with 16 symbol banks and 4 tag macros, signals on M1 to M7 and its supply on M8 and M9. Its function,
 ports and the duties of the scheduler and the PHY are in the interface specification (Chiffchaff-CSC interface),
 and its sizes, clocking and floorplan in the specification (Chiffchaff-CSC specification). These notes collect
 what the chip team needs to place, connect and time it.
 
-The figures below were printed by ``make figures`` from the routed layout of run route-8 (commit a957bd8), with
-power and drop from the sign-off run signoff-5 of the same layout, whose workload activity the power figure
+The figures below were printed by ``make figures`` from the routed layout of run route-9 (commit ea91c91, release 1.1), with
+power and drop from the sign-off run signoff-6 of the same layout, whose workload activity the power figure
 reuses. The script checks that the run judged the same DEF. The hand-off SDC figures come from
 ``make check-views``.
 
@@ -48,15 +48,15 @@ Liberty, and fails on any object that does not match or any file that the SDC so
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ps)   Hold (ps)
 ======  ======  ===========  ==========
-func    SS      +56.0        +35.5
-func    FF      +247.6       +12.7
-shift   SS      +117.3       +35.5
-shift   FF      +522.9       +12.7
+func    SS      +50.2        +33.5
+func    FF      +276.4       +12.1
+shift   SS      +105.8       +33.5
+shift   FF      +491.5       +12.1
 ======  ======  ===========  ==========
 
 On the layout of route-3, our own constraints read in the same way with the reference register gave the same
-setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On route-8 the flow's
-own report reads +56.0 ps at SS and sign-off +65.7 ps, each from its own extraction.
+setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On route-9 the flow's
+own report reads +50.2 ps at SS and sign-off +65.6 ps, each from its own extraction.
 
 Clocks
 ------
@@ -67,12 +67,12 @@ and keeps all three running while any reset is asserted. Every pin is on M5.
 ============  =========================  ======================================================================
 Clock         Pin                        What the top provides
 ============  =========================  ======================================================================
-``core_clk``  North edge, x = 99.8 um,   DDR5-8000 CK divided by four, 1.0 GHz (100 MHz in shift), balanced
+``core_clk``  North edge, x = 93.7 um,   DDR5-8000 CK divided by four, 1.0 GHz (100 MHz in shift), balanced
               among the request pins     with the controller's other blocks against the insertion below
-``rclk_a``    South edge, x = 121.6 um,  The forwarded clock of PHY read port A, frequency-locked to
+``rclk_a``    South edge, x = 117.2 um,  The forwarded clock of PHY read port A, frequency-locked to
               among port A's data pins   ``core_clk`` with any phase and never faster, routed from the PHY
                                          with its port's data and matched to it
-``rclk_b``    South edge, x = 171.2 um,  The same for read port B
+``rclk_b``    South edge, x = 166.8 um,  The same for read port B
               among port B's data pins
 ============  =========================  ======================================================================
 
@@ -83,12 +83,12 @@ pins count too.
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``core_clk``  SS      198.2     220.1      240.2     41.9
-``core_clk``  FF      127.6     140.2      155.1     27.5
-``rclk_a``    SS      104.3     109.4      112.9     8.6
-``rclk_a``    FF      63.5      69.6       73.3      9.8
-``rclk_b``    SS      100.9     107.4      112.1     11.2
-``rclk_b``    FF      62.3      68.1       72.0      9.7
+``core_clk``  SS      200.5     217.0      246.1     45.6
+``core_clk``  FF      130.9     142.3      159.9     28.9
+``rclk_a``    SS      104.7     109.3      114.2     9.5
+``rclk_a``    FF      63.4      68.6       74.4      11.0
+``rclk_b``    SS      109.4     115.7      120.4     11.0
+``rclk_b``    FF      66.6      71.8       76.9      10.2
 ============  ======  ========  =========  ========  =========
 
 The read ports are timed at the pins against their own clock. Data must be valid at the block's pins from 350 ps
@@ -99,10 +99,10 @@ arrival at the clock pin from the rclk pin, over rising and falling data:
 ======  ======  ========  ========  ===========
 Port    Corner  Min (ps)  Max (ps)  Spread (ps)
 ======  ======  ========  ========  ===========
-A       SS      +33.1     +54.4     21.3
-A       FF      -2.4      +7.6      10.0
-B       SS      +32.9     +54.2     21.4
-B       FF      -2.2      +7.0      9.2
+A       SS      +31.7     +53.4     21.7
+A       FF      -1.5      +7.9      9.4
+B       SS      +28.6     +51.1     22.6
+B       FF      -3.0      +5.5      8.5
 ======  ======  ========  ========  ===========
 
 Every other port is timed from the mean ``core_clk`` arrival at the block's registers with the budgets of the
@@ -110,9 +110,10 @@ specification, section Port budgets. The constraints assume a BUFx2_ASAP7_75t_R 
 (BUFx4_ASAP7_75t_R on the clocks) and 4 fF on every output.
 
 The request, credit and write-data pins are buffered inside the block by HB4xp67 delay cells, which give their
-hold about 20 ps more at FF than a plain buffer. With them the hand-off SDC at FF reads at least +12.7 ps of
-hold on every path with the BUFx2 driver, and the ``func`` model at FF, written without drivers, reads +11.8 ps
-(route-8), so neither has negative slack against the block's own budgets. Every port meets its own buffer
+hold about 20 ps more at FF than a plain buffer. With them the hand-off SDC at FF reads at least +12.1 ps of
+hold on every path with the BUFx2 driver, and the ``func`` model at FF, written without drivers, reads +2.1 ps
+(route-9), so neither has negative slack against the block's own budgets. The model's margin is thin, so the
+top's own drivers on these inputs must not be faster than a BUFx2. Every port meets its own buffer
 first, which later repairs are not allowed to remove.
 
 Resets
@@ -143,12 +144,12 @@ There are 20 mux-D scan chains, and none mixes clocks. Chain *i* runs from ``sca
 Shift runs at up to 100 MHz on all three clocks, and the scan ports are timed with 3 ns on each side against
 the clock of their chain. The chains are stitched by location after placement, so their order is known only from
 the hand-off netlist. ASAP7's scan flop has only an inverted output, so a chain whose flops and inverters add up
-to an odd count returns the complement of what it was given. Chains 0, 16 and 18 do so.
+to an odd count returns the complement of what it was given. Chains 16 and 18 do so.
 
 ==========  ==============  ===========  ===============================
 Chains      Clock           Flip-flops   ``scan_out`` against ``scan_in``
 ==========  ==============  ===========  ===============================
-0           ``core_clk``    1,065        inverted
+0           ``core_clk``    1,066        same
 1 to 15     ``core_clk``    1,070 each   same
 16          ``rclk_a``      665          inverted
 17          ``rclk_a``      666          same
@@ -203,19 +204,19 @@ The block's supply pins, ``VDD`` and ``VSS``, are its M9 straps, 1.6 um wide at 
 block, with M8 straps of the same size under them. The top is expected to continue its own M9 straps over
 them, so that every strap is fed along its whole length.
 
-On the workload run at TT (0.70 V) the block draws 167.9 mW, 240 mA on each rail. The cells draw 24.4 mW and
+On the workload run at TT (0.70 V) the block draws 167.3 mW, 239 mA on each rail. The cells draw 23.8 mW and
 the macros 143.5 mW, of which 44.0 mW is the specification's 2.5 mW for each symbol bank and 1 mW for each tag
-macro, added to the power in their Liberty, which is not that of a real memory. Sign-off reads 167.5 mW from
+macro, added to the power in their Liberty, which is not that of a real memory. Sign-off reads 167.0 mW from
 its own extraction.
 
 The static drop figures assume that power with every M9 pin as a source along its whole length, and the kit's
-layer resistances as sign-off sets them (sign-off ``ir`` in signoff-5):
+layer resistances as sign-off sets them (sign-off ``ir`` in signoff-6):
 
 =====  =========  =================  ==================  ===================================================
 Rail   Drop (mV)  Share of 0.70 V    Share of 0.63 V     Place (um, M1)
 =====  =========  =================  ==================  ===================================================
-VDD    9.36       1.34%              1.49%               (165.8, 109.5), ``u_bank_array.g_bank[7].u_bank.u_macro``
-VSS    10.41      1.49%              1.65%               (145.3, 158.9), ``u_tag_array.g_way[0].u_ram.u_macro``
+VDD    9.63       1.38%              1.53%               (145.3, 155.8), ``u_tag_array.g_way[0].u_ram.u_macro``
+VSS    9.83       1.40%              1.56%               (145.3, 141.4), ``u_tag_array.g_way[2].u_ram.u_macro``
 =====  =========  =================  ==================  ===================================================
 
 Sign-off judges the drop against the supply of the corner at which the power is computed, so the block meets
@@ -229,20 +230,20 @@ Pins
 Pins sit on M5 on the north and south edges and on M4 on the east and west edges. Each interface keeps to its
 own span, with its bits in order. Spans are in um from the die's lower-left corner along the edge.
 
-=====  ==========  ==================================================================================
-Edge   Span (um)   Ports
-=====  ==========  ==================================================================================
-North  2 to 62     ``wdb_in``
-North  66 to 134   Requests, each ``req_delta`` byte beside its ``req_mask`` bit, with ``core_clk`` in
-                   the middle
-North  158 to 192  Fill requests and write-throughs with their credits
-South  2 to 62     ``wdb_out``
-South  100 to 134  Read port A, with ``rclk_a`` in the middle of its data pins
-South  158 to 192  Read port B, with ``rclk_b`` in the middle of its data pins
-East   8 to 76     Decoder
-West   8 to 36     ``rclk_a_rst_n``, ``rclk_b_rst_n`` and the scan ports of chains 16 to 19
-West   38 to 44    ``core_rst_n``, ``scan_en``, ``test_mode``
-West   46 to 150   Scan ports of chains 0 to 15, chain 0 at the top
-=====  ==========  ==================================================================================
+=====  ================  ================================================================================
+Edge   Span (um)         Ports
+=====  ================  ================================================================================
+North  2 to 62           ``wdb_in``
+North  66 to 134         Requests and ``req_ready``, each ``req_delta`` byte beside its ``req_mask`` bit,
+                         with ``core_clk`` in the middle
+North  153.6 to 187.6    Fill requests and write-throughs with their credits
+South  2 to 62           ``wdb_out``
+South  95.6 to 129.6     Read port A, with ``rclk_a`` in the middle of its data pins
+South  153.6 to 187.6    Read port B, with ``rclk_b`` in the middle of its data pins
+East   8 to 76           Decoder
+West   8 to 36           ``rclk_a_rst_n``, ``rclk_b_rst_n`` and the scan ports of chains 16 to 19
+West   38 to 44          ``core_rst_n``, ``scan_en``, ``test_mode``
+West   46 to 146.5       Scan ports of chains 0 to 15, chain 0 at the top
+=====  ================  ================================================================================
 
 The write-data bus enters at the north-west and leaves at the south-west, two ``core_clk`` edges later.

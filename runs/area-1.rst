@@ -6,25 +6,25 @@ Release 1.0 (commit d26ffa5) synthesizes to 61,954 cells, of which 19,777 are fl
 the synthesis script with ``SYNTH_HIERARCHY=1`` into its own folder and prints ``scripts/area_table.py``). Kept
 units cannot share logic, so the total is 1,490 cells above the flat netlist.
 
-==================  ======  ======  ========  =====  =========  ======  ====
-Unit                Places  Cells   Area um2  Flops  Inverters  AND-OR  XOR
-==================  ======  ======  ========  =====  =========  ======  ====
-csc_fill_unit       1       16,157  2,804.4   4,401  625        8,378   86
-csc_bank_array      1       8,708   1,179.1   1,712  1,757      2,939   512
-csc_miss_queue      1       8,085   1,148.9   1,689  1,670      2,556   169
-csc_check_queue     2       5,440   1,202.4   3,234  412        1,056   0
-csc_read_merge      1       5,017   809.0     2,132  2,145      555     79
-csc_read_port       2       4,936   996.3     2,674  1,107      561     12
-csc_gf_parity       1       3,602   602.3     289    156        7       1,651
-csc_tag_array       1       3,572   440.3     467    835        967     122
-csc_wdb_pipe        1       2,304   386.3     1,152  1,152      0       0
-csc_wt_queue        1       2,125   376.7     764    172        919     30
-csc_req_in          1       1,579   249.6     667    709        21      20
-csc_pipeline        1       1,077   168.0     436    470        39      12
-csc_config          1       561     74.3      130    199        117     0
-others              160     281     55.1      30     31         0       0
-Total                       63,444  10,492.7  19,777 11,440     18,115  2,693
-==================  ======  ======  ========  =====  =========  ======  ====
+==================  ======  ======  ========  ======  =========  ======  ====
+Unit                Places  Cells   Area um2  Flops   Inverters  AND-OR  XOR
+==================  ======  ======  ========  ======  =========  ======  ====
+csc_fill_unit       1       16,157  2,804.4   4,401   625        8,378   86
+csc_bank_array      1       8,708   1,179.1   1,712   1,757      2,939   512
+csc_miss_queue      1       8,085   1,148.9   1,689   1,670      2,556   169
+csc_check_queue     2       5,440   1,202.4   3,234   412        1,056   0
+csc_read_merge      1       5,017   809.0     2,132   2,145      555     79
+csc_read_port       2       4,936   996.3     2,674   1,107      561     12
+csc_gf_parity       1       3,602   602.3     289     156        7       1,651
+csc_tag_array       1       3,572   440.3     467     835        967     122
+csc_wdb_pipe        1       2,304   386.3     1,152   1,152      0       0
+csc_wt_queue        1       2,125   376.7     764     172        919     30
+csc_req_in          1       1,579   249.6     667     709        21      20
+csc_pipeline        1       1,077   168.0     436     470        39      12
+csc_config          1       561     74.3      130     199        117     0
+others              160     281     55.1      30      31         0       0
+Total                       63,444  10,492.7  19,777  11,440     18,115  2,693
+==================  ======  ======  ========  ======  =========  ======  ====
 
 AND-OR counts the wide AND-OR and OR-AND cells (AO32, OA332, AO221 and the like) that build multiplexers.
 
