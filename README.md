@@ -20,7 +20,8 @@ complement, since the kit's scan flop has only an inverted output (run records a
 went from 61,954 to 52,533 cells at synthesis and its die from 34,362 to 32,916 um2. The whole sign-off run of
 its candidate, commit ea91c91 (`make signoff` on a clean checkout, run signoff-6), ended `SIGNOFF PASS
 chiffchaff: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with every goal met and
-nothing pending. The release run is described under Release. Open items that no sign-off check judges are
+nothing pending. The release run on commit 95df6cb ended `SIGNOFF PASS` as well, so Release 1.1 is 95df6cb
+(see Release). Open items that no sign-off check judges are
 listed at the end.
 
 ## Targets and results
@@ -151,15 +152,21 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 
 ## Release
 
-The release candidate is commit a957bd8. `make signoff` on a clean checkout of it, with an empty build
-folder, ended `SIGNOFF PASS` (run record signoff-5, excerpt `runs/signoff-5-excerpt.txt`). Its recorded figures
-are committed as d26ffa5, which changes nothing else. The release run (`signoff run signoff/chiffchaff.toml
---release`) judged d26ffa5 in the same checkout and build folder and ended `SIGNOFF PASS chiffchaff: 30
-passed; not applicable: frozen, antenna, levels, faults`, with every recorded figure equal (run record
-release-1, excerpt `runs/release-1-excerpt.txt`). Release 1.0 is commit d26ffa5.
+Release 1.1 is commit 95df6cb. Its candidate, commit ea91c91, passed `make signoff` on a clean checkout with an
+empty build folder (`SIGNOFF PASS chiffchaff: 29 passed`, run record signoff-6, excerpt
+`runs/signoff-6-excerpt.txt`). Its recorded figures are committed as 95df6cb, which adds only them to ea91c91's
+build inputs (the commits between change documents and run records). The release run (`signoff run
+signoff/chiffchaff.toml --release`) judged 95df6cb in the same checkout and build folder and ended `SIGNOFF PASS
+chiffchaff: 30 passed; not applicable: frozen, antenna, levels, faults`, with every recorded figure equal and
+every goal met (run record release-2, excerpt `runs/release-2-excerpt.txt`).
 
-Since signoff-4, the testbench's streaming-miss run issues lookups as two subchannels take reads, with the
-former form kept as `+test=stream_burst`, the RTL gives back a joining lookup's reservations in Q0 (run record
-bench-4), the clock-tree stage keeps every port buffer from later repairs, the layout was rebuilt as route-8,
-and the outline goal now follows the pool's placed area. Every figure in the table above comes from a957bd8 or
-its RTL, and the hand-off views in `views/` are the ones that signoff-5 rebuilt and compared.
+Since release 1.0, the fill-buffer pool takes fill lines over one shared line, in turn when both ports fill in
+one cycle, and both merges share one read by the decoder grant; registers that are copies, drive pins or feed
+logic that wants the complement store it (run records area-1 and area-2, review rows A1 to A5). The outline
+follows the new placed area, with every pin span and the tag stack derived from it, the layout was rebuilt as
+route-9, and the views in `views/` are the ones that signoff-6 rebuilt and compared. The testbench is that of
+release 1.0, unchanged. Every figure in the table above comes from ea91c91 or its RTL.
+
+Release 1.0 is commit d26ffa5, whose release run ended `SIGNOFF PASS chiffchaff: 30 passed` (run records
+signoff-5 and release-1, excerpts `runs/signoff-5-excerpt.txt` and `runs/release-1-excerpt.txt`). It stays
+buildable from its commit, which holds its own testbench.
