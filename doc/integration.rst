@@ -7,10 +7,10 @@ ports and the duties of the scheduler and the PHY are in the interface specifica
 and its sizes, clocking and floorplan in the specification (Chiffchaff-CSC specification). These notes collect
 what the chip team needs to place, connect and time it.
 
-The figures below were printed by ``make figures`` from the routed layout of run route-9 (commit ea91c91, built unchanged into release 1.1), with
-power and drop from the sign-off run signoff-6 of the same layout, whose workload activity the power figure
-reuses. The script checks that the run judged the same DEF. The hand-off SDC figures come from
-``make check-views``.
+The figures below were printed by ``make figures`` from the routed layout of run route-9 (commit ea91c91, built
+unchanged into release 1.1), with power and drop from the sign-off run signoff-6 of the same layout, whose
+workload activity the power figure reuses. The script checks that the run judged the same DEF. The hand-off SDC
+figures come from ``make check-views``.
 
 Hand-off views
 --------------
