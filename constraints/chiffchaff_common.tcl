@@ -65,21 +65,23 @@ set_output_delay {*}$read_b_edge -min 0 [get_ports {scan_out[18] scan_out[19]}]
 set async_resets [get_ports {core_rst_n rclk_a_rst_n rclk_b_rst_n}]
 
 # The resets are asynchronous and enter every domain through a two-flop synchronizer,
-# so their paths are bounded by one core period.
-set_max_delay 1000 -ignore_clock_latency -from $async_resets
+# so their paths are bounded by the mode's crossing bound
+# (one core period in func).
+set_max_delay $crossing_bound -ignore_clock_latency -from $async_resets
 
 # An asynchronous reset has no hold relation to any clock.
 set_false_path -hold -from $async_resets
 
 # Read port A hands its Gray write pointer, FIFO words and reset to core_clk, and the two
-# clocks have no phase relation, so these crossings are bounded by one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks rclk_a] -to [get_clocks core_clk]
+# clocks have no phase relation, so these crossings are bounded by the mode's crossing bound
+# (one core period in func).
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rclk_a] -to [get_clocks core_clk]
 
 # The same crossings have no hold relation.
 set_false_path -hold -from [get_clocks rclk_a] -to [get_clocks core_clk]
 
 # Read port B crosses to core_clk in the same way as port A.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks rclk_b] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rclk_b] -to [get_clocks core_clk]
 
 # The same crossings have no hold relation.
 set_false_path -hold -from [get_clocks rclk_b] -to [get_clocks core_clk]

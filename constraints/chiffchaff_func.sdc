@@ -1,5 +1,8 @@
 # chiffchaff, functional mode
-set clock_period 1000
+# The period of core_clk, rclk_a and rclk_b: 909 ps, the DDR5-8800 grade (1.1 GHz).
+set clock_period 909
+# The crossing and reset bounds of the common file are one core period in this mode.
+set crossing_bound $clock_period
 set test_level 0
 source [file join [file dirname [info script]] chiffchaff_common.tcl]
 

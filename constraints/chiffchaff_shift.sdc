@@ -1,5 +1,8 @@
 # chiffchaff, scan shift mode at 100 MHz on all three clocks
 set clock_period 10000
+# The crossing and reset bounds of the common file, and the bounds of the functional
+# ports below: 1000 ps in this mode, never the shift clock's period.
+set crossing_bound 1000
 set test_level 1
 source [file join [file dirname [info script]] chiffchaff_common.tcl]
 
@@ -9,9 +12,9 @@ set functional_out [get_ports {req_ready fill_valid fill_port fill_tag[*] fill_a
 
 # During shift every flop takes its scan input, so nothing that the functional inputs
 # carry is captured, and the specification gives them no budget in this mode. Their
-# paths are only bounded by one core period.
-set_max_delay 1000 -ignore_clock_latency -from $functional_in
+# paths are only bounded by the crossing bound.
+set_max_delay $crossing_bound -ignore_clock_latency -from $functional_in
 
 # Nothing outside observes the functional outputs during shift, so their paths are only
-# bounded by one core period too.
-set_max_delay 1000 -ignore_clock_latency -to $functional_out
+# bounded by the crossing bound too.
+set_max_delay $crossing_bound -ignore_clock_latency -to $functional_out
