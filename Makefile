@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(CONSTRAINTS)
 REPORTS := $(BUILD)/reports
 
-.PHONY: area ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
+.PHONY: failing-paths area ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
 .DELETE_ON_ERROR:
 
 all: place check-place
@@ -170,6 +170,16 @@ eco: $(BUILD)/eco/timing.txt
 
 layout: $(FINAL_VIEWS) $(foreach stage,$(TREE_STAGES),$(BUILD)/$(stage)/timing.txt)
 	@if grep -E "WNS +-" $(BUILD)/final/timing.txt; then echo "final timing: negative slack"; exit 1; fi
+
+# Late paths that miss at a stage (PATHS_STAGE), in each mode at each corner, and the
+# table of them by unit and path class
+PATHS_STAGE ?= final
+failing-paths: $(BUILD)/$(PATHS_STAGE)/$(PATHS_STAGE).odb
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+		STAGE=$(PATHS_STAGE) MODE=$$mode CORNER=$$corner $(PNR_RUN) tools/failing_paths.tcl > $(BUILD)/$(PATHS_STAGE)/failing_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/$(PATHS_STAGE)/failing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/path_classes.py $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/$(PATHS_STAGE)/reports/failing_$(mode)_$(corner).tsv))
 
 # Clock trees and capture figures of the routed design, or of CLOCK_STAGE, at both corners
 CLOCK_STAGE ?= final
