@@ -524,7 +524,9 @@ module csc_miss_queue #(
   assign line_index     = install_active ? install_owner : resend_index;
   assign install_line   = line[line_index];
   assign resend_port    = resend_line[0];
-  assign resend_request = (resend_stage == 2'd3) & resend_ready[resend_index] & ~q3_send;
+  // The head picked in stage 0 waits to resend until its grant, so stage 3 needs
+  // only its port's state, and the grant stays off the entry table's compares.
+  assign resend_request = (resend_stage == 2'd3) & port_up[resend_port] & ~q3_send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -783,6 +785,12 @@ module csc_miss_queue #(
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(line_slot));
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (install_updated <= 4'd8));
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(q3_valid && q3_send && resend_grant));
+
+  // the head picked to resend keeps waiting, of its line's port, until its grant
+  resend_head_waits: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (resend_stage != 2'd0) |-> resend_waiting[resend_index]);
+  resend_port_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (resend_stage == 2'd3) |-> (resend_port == line[resend_index][0]));
 
   // a request that gave back its reservations in Q1 never uses them in Q2
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (q2_valid && q2_send) |-> !early_fill);

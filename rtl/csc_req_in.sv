@@ -226,20 +226,6 @@ module csc_req_in #(
   assign take_queue[1] = q0_lookup & ~drop & q0_port;
   assign take_wt       = q0_update;
 
-  // what the request at the pins would take if it is accepted now
-  logic       pin_lookup;
-  logic       pin_update;
-  logic [1:0] need_queue;
-  logic       need_entry;
-  logic       need_wt;
-
-  assign pin_lookup    = accept & (req_op == 2'd0);
-  assign pin_update    = accept & (req_op == 2'd1);
-  assign need_queue[0] = pin_lookup & ~req_port;
-  assign need_queue[1] = pin_lookup & req_port;
-  assign need_entry    = pin_lookup | pin_update;
-  assign need_wt       = pin_update;
-
   // A Q1 hit gives back its entry, credit and buffer, and a request that joins a
   // missing line its credit and buffer, and if it is a lookup its entry as well.
   // A lookup that took nothing in Q0 gives nothing back.
@@ -321,19 +307,25 @@ module csc_req_in #(
     return 1'b1;
   endfunction
 
-  logic [1:0] queue_ok;
-  logic       buffer_ok;
-  logic       entry_ok;
-  logic       credit_ok;
-  logic       wt_ok;
+  // each check without a request at the pins (index 0) and with one that needs
+  // the resource (index 1)
+  logic [1:0] queue_a_ok;
+  logic [1:0] queue_b_ok;
+  logic [1:0] buffer_ok;
+  logic [1:0] entry_ok;
+  logic [1:0] credit_ok;
+  logic [1:0] wt_ok;
 
   always_comb begin
-    for (int port = 0; port < 2; port++)
-      queue_ok[port] = keeps_one(queue_base[port] >= 6'd1, queue_base[port] >= 6'd2, 2'd0, need_queue[port]);
-    entry_ok  = keeps_one(entry_base >= 5'd1, entry_base >= 5'd2, late_entry_units, need_entry);
-    credit_ok = keeps_one(credit_base >= 3'd1, credit_base >= 3'd2, late_fill_units, need_entry);
-    buffer_ok = keeps_one(buffer_base >= COUNT_BITS'(1), buffer_base >= COUNT_BITS'(2), late_fill_units, need_entry);
-    wt_ok     = keeps_one(wt_base >= 4'd1, wt_base >= 4'd2, 2'd0, need_wt);
+    for (int need = 0; need < 2; need++) begin
+      queue_a_ok[need] = keeps_one(queue_base[0] >= 6'd1, queue_base[0] >= 6'd2, 2'd0, 1'(need));
+      queue_b_ok[need] = keeps_one(queue_base[1] >= 6'd1, queue_base[1] >= 6'd2, 2'd0, 1'(need));
+      entry_ok[need]   = keeps_one(entry_base >= 5'd1, entry_base >= 5'd2, late_entry_units, 1'(need));
+      credit_ok[need]  = keeps_one(credit_base >= 3'd1, credit_base >= 3'd2, late_fill_units, 1'(need));
+      buffer_ok[need]  = keeps_one(buffer_base >= COUNT_BITS'(1), buffer_base >= COUNT_BITS'(2), late_fill_units,
+                                   1'(need));
+      wt_ok[need]      = keeps_one(wt_base >= 4'd1, wt_base >= 4'd2, 2'd0, 1'(need));
+    end
   end
 
   // Acceptance stops while a port that has left reset owes resends. A lookup
@@ -348,19 +340,37 @@ module csc_req_in #(
   assign resend_hold     = (|(resend_due & port_rst_n)) | q1_reset_update;
 
   // req_ready
+  // It is worked out for each request that the pins can carry, and the pins pick
+  // one at the end, because they arrive late in the cycle.
   logic ready_next;
-  logic resources_ok;
   logic held;
+  logic ready_base;
+  logic fills_idle_ok;
+  logic fills_need_ok;
+  logic ready_idle;
+  logic ready_lookup_a;
+  logic ready_lookup_b;
+  logic ready_update;
 
-  assign resources_ok = (&queue_ok) & buffer_ok & entry_ok & credit_ok & wt_ok;
-  assign held         = bubble_now | install_hold | resend_hold | resend_grant;
+  assign held          = bubble_now | install_hold | resend_hold | resend_grant;
+  assign ready_base    = started & ~held & ~(control_pending & ~control_done);
+  assign fills_idle_ok = entry_ok[0] & credit_ok[0] & buffer_ok[0];
+  assign fills_need_ok = entry_ok[1] & credit_ok[1] & buffer_ok[1];
+
+  assign ready_idle     = ready_base & queue_a_ok[0] & queue_b_ok[0] & fills_idle_ok & wt_ok[0];
+  assign ready_lookup_a = ready_base & queue_a_ok[1] & queue_b_ok[0] & fills_need_ok & wt_ok[0];
+  assign ready_lookup_b = ready_base & queue_a_ok[0] & queue_b_ok[1] & fills_need_ok & wt_ok[0];
+  assign ready_update   = ready_base & queue_a_ok[0] & queue_b_ok[0] & fills_need_ok & wt_ok[1];
 
   always_comb begin
-    ready_next = started & resources_ok & ~held;
-    if (control_pending & ~control_done)
+    if (!accept)
+      ready_next = ready_idle;
+    else if (req_op[1])
       ready_next = 1'b0;
-    if (accept & req_op[1])
-      ready_next = 1'b0;
+    else if (req_op[0])
+      ready_next = ready_update;
+    else
+      ready_next = req_port ? ready_lookup_b : ready_lookup_a;
   end
 
   // The flop holds the complement, because the kit's scan flop has only an

@@ -138,6 +138,12 @@ module csc_wt_queue (
   end
 
   // pointers and credits
+  logic [3:0] credits_up;
+  logic [3:0] credits_down;
+
+  assign credits_up   = credits + 4'd1;
+  assign credits_down = credits - 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
@@ -152,7 +158,12 @@ module csc_wt_queue (
         fill_pointer <= fill_pointer + 3'd1;
       if (send)
         read_pointer <= read_pointer + 3'd1;
-      credits <= credits + 4'(wt_credit) - 4'(send);
+      // The returned credit picks between counts made ahead, because it comes
+      // from the pin late in the cycle.
+      if (wt_credit && !send)
+        credits <= credits_up;
+      else if (send && !wt_credit)
+        credits <= credits_down;
     end
   end
 
