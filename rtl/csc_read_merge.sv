@@ -274,4 +274,22 @@ module csc_read_merge #(
 
   assign dec_data = ~dec_data_n;
 
+  // Assertions wait until a reset from the pin has acted. The synchronizer's
+  // start state alone can give two reset cycles, so the flag waits for three,
+  // and as a two-state variable it starts at 0.
+  bit [1:0] reset_low;
+  bit       reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_low <= {reset_low[0], !rst_n};
+    if (!rst_n && (&reset_low))
+      reset_seen <= 1'b1;
+  end
+
+  // no waiting line overwritten
+  for (genvar port = 0; port < 2; port++) begin : g_line_checks
+    completed_line_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (port_rst_n[port] && g_port[port].line_load && g_port[port].joined_valid) |-> g_port[port].line_leaves);
+  end
+
 endmodule
