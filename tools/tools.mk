@@ -41,3 +41,7 @@ define netlist_simulation
 	echo $$? > $(basename $(4)).status; \
 	echo "$(3): $$(( $$(date +%s) - start )) s"
 endef
+
+# Top-level testbench on the RTL, with the time scale that the sign-off bench gives it.
+# $(1) source list, $(2) include folder, $(3) top module; the plusargs follow.
+bench_simulation = $(SIMULATOR) sim -f $(1) +incdir+$(2) --top $(3) --threads $(SIM_THREADS) --timescale 1ns/1ps
