@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(CONSTRAINTS)
 REPORTS := $(BUILD)/reports
 
-.PHONY: failing-paths area ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
+.PHONY: timing-8000 failing-paths stream-rate area ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
 .DELETE_ON_ERROR:
 
 all: place check-place
@@ -171,6 +171,22 @@ eco: $(BUILD)/eco/timing.txt
 layout: $(FINAL_VIEWS) $(foreach stage,$(TREE_STAGES),$(BUILD)/$(stage)/timing.txt)
 	@if grep -E "WNS +-" $(BUILD)/final/timing.txt; then echo "final timing: negative slack"; exit 1; fi
 
+# The final layout timed at the DDR5-8000 grade, with a copy of the func constraints whose
+# clock period, and so its crossing bounds, is 1000 ps. Shift mode reads its own file.
+GRADE_8000 := $(BUILD)/grade_8000
+timing-8000: $(BUILD)/final/final.odb
+	@mkdir -p $(GRADE_8000)/final $(GRADE_8000)/constraints
+	@grep -qx 'set clock_period 909' $(SDC_FUNC) || { echo "timing-8000: no 909-ps period in $(SDC_FUNC)"; exit 1; }
+	sed 's/^set clock_period 909$$/set clock_period 1000/' $(SDC_FUNC) > $(GRADE_8000)/constraints/chiffchaff_func.sdc
+	cp constraints/chiffchaff_common.tcl $(GRADE_8000)/constraints/
+	ln -sfn $(abspath $(BUILD)/final/final.odb) $(GRADE_8000)/final/final.odb
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+		STAGE=final MODE=$$mode CORNER=$$corner FLOW_BUILD=$(GRADE_8000) SDC_FUNC=$(GRADE_8000)/constraints/chiffchaff_func.sdc \
+			$(PNR_RUN) flow/stage_timing.tcl > $(GRADE_8000)/timing_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 20 $(GRADE_8000)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(GRADE_8000)/final/reports/timing_*.txt
+
 # Late paths that miss at a stage (PATHS_STAGE), in each mode at each corner, and the
 # table of them by unit and path class
 PATHS_STAGE ?= final
@@ -219,6 +235,13 @@ read-port-bench:
 		grep -qx 'BENCH PASS' $(READ_PORT_BENCH)/run$$seed.log && ! grep -q 'BENCH FAIL' $(READ_PORT_BENCH)/run$$seed.log || exit 1; done
 
 test: model-test read-port-bench
+
+# Streaming-miss rates at 50, 55 and 60 cycles of read latency and 1.1 GHz, from a copy of the
+# testbench with windows at 55 cycles added
+STREAM_RATE := build/stream_rate
+stream-rate:
+	@python3 scripts/stream_rate.py --out $(STREAM_RATE) --period-ns 0.909 \
+		--simulate '$(call bench_simulation,$(STREAM_RATE)/sources.f,tb,chiffchaff_tb)'
 
 # Sign-off of the sources and the top-level testbench
 SIGNOFF_CONFIG := signoff/chiffchaff.toml

@@ -92,6 +92,7 @@ verdict SIGNOFF PASS counts as signed off. `make model` also needs Rumur.
 
     make test         # reference model tests and the read-port bench
     make bench        # sign-off of the sources, the testbench, coverage and mutants
+    make stream-rate  # streaming-miss rates at 50, 55 and 60 cycles of read latency, at 1.1 GHz
     make area         # per-unit cells, area, flops, inverters and AND-OR cells (synthesis with the units kept)
     make place        # synthesis, floorplan, grid, scan, placement, timing and congestion reports
     make check-place  # placed design against the floorplan and scan targets
