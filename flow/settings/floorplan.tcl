@@ -2,10 +2,10 @@
 # A 1.25:1 core at 53% utilization of the placed area (cells with their scan flops, port
 # buffers and taps, and the macros), inside 2 um margins. The placed area is that of the
 # last placement, because the swap to scan flops and the port buffers come after the
-# floorplan: 16,720 um2 for the synthesized area of 14,277 um2. The floorplan puts the core
+# floorplan: 16,811 um2 for the synthesized area of 14,312 um2. The floorplan puts the core
 # on whole rows and sites and the margins on the grid outside it. When the RTL moves the
 # placed area, only placed_area changes.
-set placed_area 16720
+set placed_area 16811
 set target_utilization 0.53
 set utilization_tolerance 0.02
 set aspect_ratio 1.25
