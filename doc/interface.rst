@@ -49,9 +49,9 @@ Clocks and resets
 ==================  =========  =====  ==============  ==================================================
 Port                Direction  Width  Clock           Use
 ==================  =========  =====  ==============  ==================================================
-``core_clk``        in         1                      Core clock, 1.0 GHz (DDR5-8000 CK divided by four)
+``core_clk``        in         1                      Core clock, 1.1 GHz (DDR5-8800 CK divided by four)
 ``core_rst_n``      in         1      async           Core reset, asynchronous at the pin
-``rclk_a``          in         1                      Forwarded clock of read port A, 1.0 GHz, any phase
+``rclk_a``          in         1                      Forwarded clock of read port A, 1.1 GHz, any phase
 ``rclk_a_rst_n``    in         1      async           Reset of read port A, asynchronous at the pin
 ``rclk_b``          in         1                      Forwarded clock of read port B
 ``rclk_b_rst_n``    in         1      async           Reset of read port B

@@ -4,8 +4,10 @@ Chiffchaff-CSC specification
 Chiffchaff-CSC is the check-symbol cache of one DDR5 channel of our server processor. Inline ECC keeps four
 RS(68,64) check bytes for every 64-byte data line in a write-through region of DRAM, 16 data lines to a 64-byte
 check line, so one check line covers 1 KB of data. The block caches 256 check lines (16 KB) in four ways and
-serves one lookup or update per ``core_clk`` cycle, which is 64 GB/s and matches two x32 subchannels at
-8000 MT/s. A lookup's check word waits in a queue of its read port and joins the data line on its way to the
+serves one lookup or update per ``core_clk`` cycle. At 1.1 GHz, the core clock of DDR5-8800 (CK divided by
+four), that is 70.4 GB/s and matches two x32 subchannels at 8800 MT/s. Releases 1.0 and 1.1 ran at 1.0 GHz for
+DDR5-8000, and every budget in picoseconds is the same for both grades, so a layout that meets 909 ps meets
+1000 ps too. A lookup's check word waits in a queue of its read port and joins the data line on its way to the
 decoder. An update brings a byte-masked delta, and because the code is linear the block folds the delta's
 parity into its copy and writes the new word through to DRAM without reading the data again. The controller's
 576-bit PHY write-data bus crosses the block in exactly two register stages, which we own.
@@ -319,17 +321,18 @@ Clocks
 ==============  ====================  ====================================  ======================================
 Clock           Period (func, shift)  Sinks                                 Tree targets at SS
 ==============  ====================  ====================================  ======================================
-``core_clk``    1.0 ns, 10 ns         about 13,000 flops, 36 macro clock    skew 80 ps, insertion 350 ps
+``core_clk``    909 ps, 10 ns         about 13,000 flops, 36 macro clock    skew 80 ps, insertion 350 ps
                                       pins
-``rclk_a``      1.0 ns, 10 ns         about 1,600 flops, south edge         insertion 150 ps, capture spread 40 ps
-``rclk_b``      1.0 ns, 10 ns         about 1,600 flops, south edge         insertion 150 ps, capture spread 40 ps
+``rclk_a``      909 ps, 10 ns         about 1,600 flops, south edge         insertion 150 ps, capture spread 40 ps
+``rclk_b``      909 ps, 10 ns         about 1,600 flops, south edge         insertion 150 ps, capture spread 40 ps
 ==============  ====================  ====================================  ======================================
 
 The three clocks are asynchronous to each other in both modes, and the uncertainty is 30 ps for setup and 8 ps
 for hold. The 36 macro clock pins are the two clock pins of each symbol bank and one of each tag macro, and they
 count in the ``core_clk`` skew. The ``core_clk`` insertion limit lets the top balance the block with the
 controller's other blocks. The only paths between clocks are the FIFOs' Gray pointers and data words and the
-reset crossings, and each has a max-delay bound of one core period with no other exception. The data words are
+reset crossings, and each has a max-delay bound of one core period (909 ps) in ``func`` and of 1000 ps in
+``shift``, with no other exception. The data words are
 safe under that bound because a word is written at least two core cycles before its pointer step reaches the
 read side through the synchronizer.
 
@@ -339,7 +342,7 @@ Per-port capture figure
 The PHY guarantees data valid at our pins from 350 ps after a rising rclk edge to 80 ps after the next, and the
 beat is captured at that next edge. For each capture flop, the capture figure is the data arrival at D from its
 data pin less the clock arrival at CK from the rclk pin. With 30 ps of setup uncertainty, 8 ps of hold
-uncertainty and the flop's own setup and hold, setup holds while the figure is below about +580 ps and hold
+uncertainty and the flop's own setup and hold, setup holds while the figure is below about +490 ps and hold
 while it is above about -70 ps. With the rclk tree at its 150 ps limit, the data path from pin to D must
 therefore take at least about 80 ps. We aim for a figure of 0 to +40 ps at every capture flop of a port, by
 placing the capture row next to the pins, driving it from a short balanced rclk spine, and padding each data
@@ -412,20 +415,21 @@ Budgets count from the mean ``core_clk`` arrival at the block's registers, with 
 Every port is driven by BUFx2_ASAP7_75t_R (clocks by BUFx4_ASAP7_75t_R) and every output sees 4 fF.
 
 ==================================  ==========  ========  ========================================================
-Interface                           Direction   Budget    Left inside the block for a 1.0 ns cycle
+Interface                           Direction   Budget    Left inside the block for a 909-ps cycle
 ==================================  ==========  ========  ========================================================
-Requests, ``fill_credit``,          in          450 ps    About 520 ps from the pin to the flop's D, less setup
+Requests, ``fill_credit``,          in          450 ps    429 ps from the pin to the flop's D, less setup
 ``wt_credit``
-``req_ready``, fill, write-through  out         500 ps    About 470 ps from the clock at the flop to the pin
-Decoder                             out         400 ps    About 570 ps
-``wdb_in``                          in          550 ps    About 420 ps
-``wdb_out``                         out         400 ps    About 570 ps
+``req_ready``, fill, write-through  out         500 ps    379 ps from the clock at the flop to the pin
+Decoder                             out         400 ps    479 ps
+``wdb_in``                          in          550 ps    329 ps
+``wdb_out``                         out         400 ps    479 ps
 Read ports                          in          Window    Timed at the pin against their own rclk, see the capture
                                                           figure
 ==================================  ==========  ========  ========================================================
 
-Every input and output of the core is a register at the pins, so each budget holds a single wire and buffer
-stage. ``req_ready`` is a register output, and the request register sits under the request pins.
+The budgets are those of the DDR5-8000 grade in picoseconds, so at 909 ps each port path has 91 ps less inside
+the block than at 1000 ps. Every input and output of the core is a register at the pins, so each budget holds a
+single wire and buffer stage. ``req_ready`` is a register output, and the request register sits under the request pins.
 
 Rate and sizes
 --------------
@@ -439,7 +443,7 @@ so a hit stream holds at most three fill buffers, three fill credits and three m
 A stream of lookups alone on one port is bounded by the port, which returns a line every two cycles.
 
 Streaming misses. The scheduler looks up a data line's check bytes when it issues the line's DRAM read. Each
-x32 subchannel takes one 64-byte read (BL16 at 8000 MT/s) every 2 ns, which is two core cycles, so a scheduler
+x32 subchannel takes one 64-byte read (BL16 at 8800 MT/s) every 1.8 ns, which is two core cycles, so a scheduler
 that reads data lines in address order gives each port at most one lookup every two cycles. To keep both
 subchannels busy it reads two check lines side by side. While check line *n*'s sixteen data lines go to its
 port, those of line *n* + 1 go to the other port, and the request port carries one lookup a cycle, alternating
@@ -515,6 +519,24 @@ release 1.0 in every run, because a fill line waits only when both ports fill in
 line needs its word. The goal of 900 applies to the paced stream at 50 cycles. The figures at 60 and 100 cycles, where the check
 queues bind, are given for information.
 
+DDR5-8800. The DRAM's read latency is fixed in nanoseconds, so the 50 cycles of latency at 1.0 GHz are 55 at
+1.1 GHz. An entry then lives about 70 cycles, and sixteen lookups every 34 cycles keep about 33 entries a port
+busy, one more than the port has. A measurement copy of the testbench with windows at 55 cycles
+(``make stream-rate``, run record rate-2) gives:
+
+=====================================  ==========  ==========  ==========  ==========
+At 1.1 GHz                             50 cycles   55 cycles   60 cycles   100 cycles
+=====================================  ==========  ==========  ==========  ==========
+Paced, requests per kcycle             915         875         822         529
+Paced, GB/s                            64.4        61.6        57.9        37.2
+Burst, requests per kcycle             730         678
+=====================================  ==========  ==========  ==========  ==========
+
+At 55 cycles the check queues were full in 42 of the 125 cycles in which ``req_ready`` was low. The figure at
+the latency of this grade is under 900 and stays an open point, because the check queues keep their 32 entries.
+At the same 50 ns of latency the block still moves more data at 1.1 GHz than at 1.0 GHz (61.6 against
+58.6 GB/s).
+
 ================================  ======  ======================================================================
 Size                              Value   Derivation
 ================================  ======  ======================================================================
@@ -564,6 +586,11 @@ flops, port buffers and taps measured 16,720 um2, which is the placed area that 
 and 1.25:1 the core is 198.1 x 158.5 um on whole rows and sites, and the die is 202.2 x 162.8 um (32,916 um2,
 4% less than release 1.0's 34,362). The placed design covers 53.2% of the core (run route-9). The macro field
 keeps its distance from the core's west and north edges, and the pins follow the outline as described below.
+
+Release 1.2 closes at 909 ps and synthesizes to 14,312 um2 with the macros. Placed at 909 ps on release 1.1's
+outline, it measured 16,811 um2 (53.5%), which the floorplan now takes. At 53% and 1.25:1 the core is
+198.5 x 158.8 um on whole rows and sites, and the die is 202.6 x 163.1 um (33,033 um2). With the write-data
+entry's second delay cells the placed design covers 16,829 um2, 53.4% of the core (run route-10).
 
 Pins and edges
 ~~~~~~~~~~~~~~
@@ -618,7 +645,9 @@ West      The write-data bus: stage 1 under its entry pins in the north-west and
           in the south-west, with rows for its repeaters between them
 ========  ==================================================================================================
 
-The write-data bus may also cross the macros on M5 to M7, since the macros block only M1 to M4. Signals route
+Left to the placer, stage 1 spread up to 140 um down the west side, so a placement region holds it in the rows
+right under its entry pins, and each entry bit passes a second delay cell for its hold at FF (run record
+route-10). The write-data bus may also cross the macros on M5 to M7, since the macros block only M1 to M4. Signals route
 on M1 to M7, and SLVT cells are at most 25% of the cells.
 
 Power grid
@@ -729,5 +758,8 @@ Rate change).
 Open points
 -----------
 
+* At the DDR5-8800 grade the paced streaming-miss run reaches 875 requests per kcycle at the 55 cycles of DRAM
+  latency that its 50 ns take at 1.1 GHz (section Rate and sizes). The check queues bind there, and they keep
+  the 32 entries that the block's requirements give them.
 * Every figure that rests on the macros' typical-only Liberty (the update loop, the broadcast, macro setup and
   clock-to-output) is an estimate until sign-off at SS with an abstract of the macros.
