@@ -7,16 +7,16 @@ chiffchaff,bench_stream_burst_requests_per_kcycle,730
 chiffchaff,bench_stream_miss_100_requests_per_kcycle,529
 chiffchaff,bench_stream_miss_60_requests_per_kcycle,822
 chiffchaff,bench_stream_miss_requests_per_kcycle,915
-chiffchaff,cell_area_um2,12139
-chiffchaff,core_area_um2,31392.4
-chiffchaff,die_area_um2,32916.3
+chiffchaff,cell_area_um2,12250.9
+chiffchaff,core_area_um2,31505.9
+chiffchaff,die_area_um2,33032.5
 chiffchaff,excepted_endpoints,19586
 chiffchaff,exceptions,12
-chiffchaff,hold_slack_ns,0.01116
-chiffchaff,max_delays_ns,1
-chiffchaff,period_ns,1
-chiffchaff,power_mw,166.977
-chiffchaff,setup_slack_ns,0.065566
-chiffchaff,synth_cells,52513
+chiffchaff,hold_slack_ns,0.012813
+chiffchaff,max_delays_ns,1.909
+chiffchaff,period_ns,0.909
+chiffchaff,power_mw,179.803
+chiffchaff,setup_slack_ns,0.025374
+chiffchaff,synth_cells,52892
 chiffchaff,timed_endpoints,86823
-chiffchaff,wire_length_um,768777
+chiffchaff,wire_length_um,802706
