@@ -449,3 +449,55 @@ to A5.
      - Only changes that the locked bench covers at the coverage and mutant bars were made, and the bench has
        no pending row.
      - ``make bench``, release run release-2
+
+DDR5-8800 grade
+---------------
+
+Release 1.1 was reviewed in the same way before the block moved to 909 ps, against the requirements, the
+specification and release 1.1's run records, which gave rows B1 to B5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Each port's completed-line register in the read merge must never be overwritten while its line waits.
+       Since the fill line is shared, a fill line can wait a cycle for it, and nothing checks the rule.
+     - moderate
+     - Assertion ``completed_line_kept`` in the read merge: a port's completed-line register is loaded only when
+       the line that it holds leaves in that cycle. It failed on scratch copies whose fill arbiter never granted
+       port 1, or granted it a cycle late.
+     - Every run of the top-level testbench
+   * - B2
+     - The README gave the CI time as 32 minutes in one place and about 40 in another.
+     - minor
+     - One figure, with the run that measured it.
+     - README, section Commands
+   * - B3
+     - The ``func`` timing model at FF, written without port drivers, fell from +11.8 ps of hold in release 1.0
+       to +2.1 ps. A top with fast drivers on the write-data inputs could miss hold.
+     - moderate
+     - The input is ``wdb_in``: the entry flops were clocked 30 ps after the mean arrival that the budgets count
+       from, with only a delay cell ahead of them. The entry now stands in a region under its pins, and each bit
+       takes a second delay cell. The model reads +13.0 ps.
+     - Run records speed-2 and route-10, ``make check-views``
+   * - B4
+     - Sign-off's port-register skew rose from 10.3 to 27.9 ps, and at 909 ps its limit falls to 45 ps.
+     - moderate
+     - The cause was read on the layout at 909 ps: the worst port register is still the miss queue's fill
+       address, at the scheduler pins in the north-east corner, which the tree reaches through seven buffers,
+       the last four of them a branch hung below a leaf buffer. It arrives 23.5 ps after the mean at SS, inside
+       the 45.5 ps that 5% of 909 ps allows, so the tree is left as it is.
+     - Sign-off ``clocks`` in signoff-7
+   * - B5
+     - The crossing and reset bounds were the number 1000 in the file that both modes read, so a faster
+       functional clock would have kept a 1000-ps bound, and the shift mode would take the functional period.
+     - moderate
+     - Each mode sets a variable of its own, one core period (909 ps) in ``func`` and 1000 ps in ``shift``, and
+       the common file takes it.
+     - Sign-off ``sdc`` and ``exceptions`` in signoff-7

@@ -1,14 +1,15 @@
 Chiffchaff-CSC integration notes
 ================================
 
-Chiffchaff-CSC is handed to the chip as one flat hard block, ``chiffchaff``, in ASAP7. It is a rectangle of 202.2
-x 162.8 um with 16 symbol banks and 4 tag macros, signals on M1 to M7 and its supply on M8 and M9. Its function,
+Chiffchaff-CSC is handed to the chip as one flat hard block, ``chiffchaff``, in ASAP7. It is a rectangle of 202.6
+x 163.1 um with 16 symbol banks and 4 tag macros, signals on M1 to M7 and its supply on M8 and M9. Its function,
 ports and the duties of the scheduler and the PHY are in the interface specification (Chiffchaff-CSC interface),
 and its sizes, clocking and floorplan in the specification (Chiffchaff-CSC specification). These notes collect
 what the chip team needs to place, connect and time it.
 
-The figures below were printed by ``make figures`` from the routed layout of run route-9 (commit ea91c91, built
-unchanged into release 1.1), with power and drop from the sign-off run signoff-6 of the same layout, whose
+The block runs at 1.1 GHz, the core clock of DDR5-8800, and every figure below is at 909 ps unless it says
+otherwise. The figures were printed by ``make figures`` from the routed layout of run route-10 (commit cb562a0,
+built unchanged into release 1.2), with power and drop from the sign-off run signoff-7 of the same layout, whose
 workload activity the power figure reuses. The script checks that the run judged the same DEF. The hand-off SDC
 figures come from ``make check-views``.
 
@@ -48,15 +49,17 @@ Liberty, and fails on any object that does not match or any file that the SDC so
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ps)   Hold (ps)
 ======  ======  ===========  ==========
-func    SS      +50.2        +33.5
-func    FF      +276.4       +12.1
-shift   SS      +105.8       +33.5
-shift   FF      +491.5       +12.1
+func    SS      +19.2        +30.9
+func    FF      +206.7       +13.0
+shift   SS      +143.0       +30.9
+shift   FF      +518.3       +13.0
 ======  ======  ===========  ==========
 
 On the layout of route-3, our own constraints read in the same way with the reference register gave the same
-setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On route-9 the flow's
-own report reads +50.2 ps at SS and sign-off +65.6 ps, each from its own extraction.
+setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On route-10 the flow's
+own report reads +19.2 ps at SS and sign-off +25.4 ps, each from its own extraction. Timed with the ``func``
+constraints at 1000 ps, the DDR5-8000 grade, the same layout reads +110.2 ps of setup at SS and +13.0 ps of hold
+at FF (``make timing-8000``), so the block serves both grades.
 
 Clocks
 ------
@@ -67,12 +70,12 @@ and keeps all three running while any reset is asserted. Every pin is on M5.
 ============  =========================  ======================================================================
 Clock         Pin                        What the top provides
 ============  =========================  ======================================================================
-``core_clk``  North edge, x = 93.7 um,   DDR5-8000 CK divided by four, 1.0 GHz (100 MHz in shift), balanced
+``core_clk``  North edge, x = 93.7 um,   DDR5-8800 CK divided by four, 1.1 GHz (100 MHz in shift), balanced
               among the request pins     with the controller's other blocks against the insertion below
-``rclk_a``    South edge, x = 117.2 um,  The forwarded clock of PHY read port A, frequency-locked to
+``rclk_a``    South edge, x = 117.7 um,  The forwarded clock of PHY read port A, frequency-locked to
               among port A's data pins   ``core_clk`` with any phase and never faster, routed from the PHY
                                          with its port's data and matched to it
-``rclk_b``    South edge, x = 166.8 um,  The same for read port B
+``rclk_b``    South edge, x = 167.2 um,  The same for read port B
               among port B's data pins
 ============  =========================  ======================================================================
 
@@ -83,12 +86,12 @@ pins count too.
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``core_clk``  SS      200.5     217.0      246.1     45.6
-``core_clk``  FF      130.9     142.3      159.9     28.9
-``rclk_a``    SS      104.7     109.3      114.2     9.5
-``rclk_a``    FF      63.4      68.6       74.4      11.0
-``rclk_b``    SS      109.4     115.7      120.4     11.0
-``rclk_b``    FF      66.6      71.8       76.9      10.2
+``core_clk``  SS      192.6     210.5      234.1     41.5
+``core_clk``  FF      119.5     131.0      145.5     26.1
+``rclk_a``    SS      108.4     112.7      115.6     7.1
+``rclk_a``    FF      66.6      71.7       75.5      8.9
+``rclk_b``    SS      107.0     111.2      114.8     7.8
+``rclk_b``    FF      63.9      68.8       72.6      8.7
 ============  ======  ========  =========  ========  =========
 
 The read ports are timed at the pins against their own clock. Data must be valid at the block's pins from 350 ps
@@ -99,10 +102,10 @@ arrival at the clock pin from the rclk pin, over rising and falling data:
 ======  ======  ========  ========  ===========
 Port    Corner  Min (ps)  Max (ps)  Spread (ps)
 ======  ======  ========  ========  ===========
-A       SS      +31.7     +53.4     21.7
-A       FF      -1.5      +7.9      9.4
-B       SS      +28.6     +51.1     22.6
-B       FF      -3.0      +5.5      8.5
+A       SS      +27.5     +46.1     18.7
+A       FF      -6.4      +3.8      10.3
+B       SS      +28.1     +50.6     22.4
+B       FF      -2.4      +6.4      8.7
 ======  ======  ========  ========  ===========
 
 Every other port is timed from the mean ``core_clk`` arrival at the block's registers with the budgets of the
@@ -110,11 +113,12 @@ specification, section Port budgets. The constraints assume a BUFx2_ASAP7_75t_R 
 (BUFx4_ASAP7_75t_R on the clocks) and 4 fF on every output.
 
 The request, credit and write-data pins are buffered inside the block by HB4xp67 delay cells, which give their
-hold about 20 ps more at FF than a plain buffer. With them the hand-off SDC at FF reads at least +12.1 ps of
-hold on every path with the BUFx2 driver, and the ``func`` model at FF, written without drivers, reads +2.1 ps
-(route-9), so neither has negative slack against the block's own budgets. The model's margin is thin, so the
-top's own drivers on these inputs must not be faster than a BUFx2. Every port meets its own buffer
-first, which later repairs are not allowed to remove.
+hold about 20 ps more at FF than a plain buffer, and each write-data bit passes a second delay cell (HB1xp67)
+on its way to the first register stage, which stands right under its pins. With them the hand-off SDC at FF
+reads at least +13.0 ps of hold on every path with the BUFx2 driver, and the ``func`` model at FF, written
+without drivers, reads +13.0 ps as well (route-10; +2.1 ps on release 1.1's layout, where the write-data entry
+had only the one delay cell). Every port meets its own buffer first, which later repairs are not allowed to
+remove.
 
 Resets
 ------
@@ -183,18 +187,20 @@ Ports                                  Mode    Exception and reason
                                                clock-to-output arcs to ``scan_out``.
 ``scan_in[*]``                         func    False path. With ``scan_en`` at 0 nothing that they carry is
                                                captured. The ``func`` models already have no arcs there.
-``core_rst_n``, ``rclk_a_rst_n``,      both    Maximum delay of one core period (1,000 ps) without clock
-``rclk_b_rst_n``                               latency, and no hold check. The resets are asynchronous and
-                                               enter every domain through a two-flop synchronizer, while the
-                                               models give them setup arcs against each clock.
+``core_rst_n``, ``rclk_a_rst_n``,      both    Maximum delay of one core period (909 ps) in ``func`` and of
+``rclk_b_rst_n``                               1,000 ps in ``shift``, without clock latency, and no hold
+                                               check. The resets are asynchronous and enter every domain
+                                               through a two-flop synchronizer, while the models give them
+                                               setup arcs against each clock.
 ``rd_a_*``, ``rd_b_*``                 func    Timed against ``rclk_a`` and ``rclk_b`` at the pins, never from
                                                ``core_clk``, because the PHY launches them with the forwarded
                                                clock.
-Functional inputs and outputs          shift   Maximum delay of one core period without clock latency. During
+Functional inputs and outputs          shift   Maximum delay of 1,000 ps without clock latency. During
                                                shift every flop takes its scan input and nothing outside
                                                observes the functional outputs.
 ``core_clk``, ``rclk_a``, ``rclk_b``   both    No path between the clocks is timed at the top. The block
-                                               bounds its own crossings by one core period.
+                                               bounds its own crossings by one core period in ``func`` and
+                                               by 1,000 ps in ``shift``.
 =====================================  ======  ==============================================================
 
 Power
@@ -204,19 +210,20 @@ The block's supply pins, ``VDD`` and ``VSS``, are its M9 straps, 1.6 um wide at 
 block, with M8 straps of the same size under them. The top is expected to continue its own M9 straps over
 them, so that every strap is fed along its whole length.
 
-On the workload run at TT (0.70 V) the block draws 167.3 mW, 239 mA on each rail. The cells draw 23.8 mW and
-the macros 143.5 mW, of which 44.0 mW is the specification's 2.5 mW for each symbol bank and 1 mW for each tag
-macro, added to the power in their Liberty, which is not that of a real memory. Sign-off reads 167.0 mW from
-its own extraction.
+On the workload run at TT (0.70 V) and 1.1 GHz the block draws 180.4 mW, 258 mA on each rail. The cells draw
+27.2 mW and the macros 153.2 mW, of which 44.0 mW is the specification's 2.5 mW for each symbol bank and 1 mW
+for each tag macro, added to the power in their Liberty, which is not that of a real memory. Sign-off reads
+179.8 mW from its own extraction. At 1.0 GHz release 1.1 drew 167.0 mW by sign-off: the cells' and the macros'
+Liberty power scale with the clock, and the specification's figure per macro does not.
 
 The static drop figures assume that power with every M9 pin as a source along its whole length, and the kit's
-layer resistances as sign-off sets them (sign-off ``ir`` in signoff-6):
+layer resistances as sign-off sets them (sign-off ``ir`` in signoff-7):
 
 =====  =========  =================  ==================  ===================================================
 Rail   Drop (mV)  Share of 0.70 V    Share of 0.63 V     Place (um, M1)
 =====  =========  =================  ==================  ===================================================
-VDD    9.63       1.38%              1.53%               (145.3, 155.8), ``u_tag_array.g_way[0].u_ram.u_macro``
-VSS    9.83       1.40%              1.56%               (145.3, 141.4), ``u_tag_array.g_way[2].u_ram.u_macro``
+VDD    10.71      1.53%              1.70%               (145.3, 135.1), ``u_tag_array.g_way[3].u_ram.u_macro``
+VSS    10.57      1.51%              1.68%               (145.3, 141.7), ``u_tag_array.g_way[2].u_ram.u_macro``
 =====  =========  =================  ==================  ===================================================
 
 Sign-off judges the drop against the supply of the corner at which the power is computed, so the block meets
@@ -236,14 +243,14 @@ Edge   Span (um)         Ports
 North  2 to 62           ``wdb_in``
 North  66 to 134         Requests and ``req_ready``, each ``req_delta`` byte beside its ``req_mask`` bit,
                          with ``core_clk`` in the middle
-North  153.6 to 187.6    Fill requests and write-throughs with their credits
+North  154.0 to 188.0    Fill requests and write-throughs with their credits
 South  2 to 62           ``wdb_out``
-South  95.6 to 129.6     Read port A, with ``rclk_a`` in the middle of its data pins
-South  153.6 to 187.6    Read port B, with ``rclk_b`` in the middle of its data pins
+South  96.0 to 130.0     Read port A, with ``rclk_a`` in the middle of its data pins
+South  154.0 to 188.0    Read port B, with ``rclk_b`` in the middle of its data pins
 East   8 to 76           Decoder
 West   8 to 36           ``rclk_a_rst_n``, ``rclk_b_rst_n`` and the scan ports of chains 16 to 19
 West   38 to 44          ``core_rst_n``, ``scan_en``, ``test_mode``
-West   46 to 146.5       Scan ports of chains 0 to 15, chain 0 at the top
+West   46 to 146.8       Scan ports of chains 0 to 15, chain 0 at the top
 =====  ================  ================================================================================
 
 The write-data bus enters at the north-west and leaves at the south-west, two ``core_clk`` edges later.
