@@ -192,7 +192,8 @@ timing-8000: $(BUILD)/final/final.odb
 PATHS_STAGE ?= final
 failing-paths: $(BUILD)/$(PATHS_STAGE)/$(PATHS_STAGE).odb
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
-		STAGE=$(PATHS_STAGE) MODE=$$mode CORNER=$$corner $(PNR_RUN) tools/failing_paths.tcl > $(BUILD)/$(PATHS_STAGE)/failing_$${mode}_$$corner.log 2>&1 \
+		STAGE=$(PATHS_STAGE) MODE=$$mode CORNER=$$corner TIMING_HOOK=tools/failing_paths.tcl $(PNR_RUN) flow/stage_timing.tcl \
+			> $(BUILD)/$(PATHS_STAGE)/failing_$${mode}_$$corner.log 2>&1 \
 			|| { tail -n 20 $(BUILD)/$(PATHS_STAGE)/failing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	python3 scripts/path_classes.py $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/$(PATHS_STAGE)/reports/failing_$(mode)_$(corner).tsv))

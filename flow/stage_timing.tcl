@@ -17,6 +17,9 @@ set_thread_count $::env(THREADS)
 stage_parasitics $reports/${mode}_$corner.spef
 file delete $reports/${mode}_$corner.spef
 
+# A hook of the make target that asks for more reports, such as the failing paths
+if {[info exists ::env(TIMING_HOOK)]} { source $::env(TIMING_HOOK) }
+
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/setup_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $reports/hold_${mode}_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_${mode}_$corner.rpt

@@ -110,7 +110,7 @@ def main(paths):
         match = re.match(r"failing_(\w+?)_(\w+)\.tsv$", name)
         label = "%s %s" % match.groups() if match else name
         rows = read_table(path)
-        print("%s: %d failing ends" % (label, len(rows)))
+        print("%s: %d ends below the slack limit of the run (0 ps unless SLACK_MAX is set)" % (label, len(rows)))
         classes = {}
         for row in rows:
             classes.setdefault(classify(row), []).append(row)
