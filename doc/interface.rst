@@ -295,11 +295,22 @@ Reply field             Value
 ``dec_data[111:96]``    Check-queue entries flushed by port A resets
 ``dec_data[127:112]``   Check-queue entries flushed by port B resets
 ``dec_data[143:128]``   Fill lines dropped as stale
+``dec_data[159:144]``   Fill requests sent
+``dec_data[175:160]``   Write-throughs sent
 Other bits              0
 ======================  ============================================
 
-Every counter is 16 bits wide, saturates at ``16'hffff`` and is cleared only by the core reset. A status reply
-is told from a data line by ``dec_tag[7]`` = 1.
+Every counter is 16 bits wide, saturates at ``16'hffff`` and is cleared only by the core reset. A read port's
+reset clears none of them. A status reply is told from a data line by ``dec_tag[7]`` = 1.
+
+The two traffic counters show what inline ECC adds to the channel, since every fill request is one more DRAM
+read and every write-through one more DRAM write. The fill counter adds 1 for every edge at which
+``fill_valid`` is 1 (fills for both ports together), and the write-through counter adds 1 for every edge at
+which ``wt_valid`` is 1. A reply that the decoder register loads at edge *t*, and that is first seen with
+``dec_valid`` = 1 at edge *t* + 1, counts the requests seen at every edge before *t*, and none at *t* or later.
+The other counters follow the same rule. The traffic counters came with release 1.3, which added them
+to release 1.2's routed layout as a functional ECO. In release 1.2 and earlier, ``dec_data[175:144]`` of a
+status reply is 0.
 
 Acceptance and reservation
 --------------------------

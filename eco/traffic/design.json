@@ -1,0 +1,109 @@
+{
+  "top": "chiffchaff",
+  "files": [
+    "build/traffic/src/rtl/csc_sync.sv",
+    "build/traffic/src/rtl/csc_reset_sync.sv",
+    "build/traffic/src/rtl/csc_clock_gate.sv",
+    "build/traffic/src/rtl/csc_symbol_bank.sv",
+    "build/traffic/src/rtl/csc_tag_ram.sv",
+    "build/traffic/src/rtl/csc_wdb_pipe.sv",
+    "build/traffic/src/rtl/csc_gf_parity.sv",
+    "build/traffic/src/rtl/csc_read_port.sv",
+    "build/traffic/src/rtl/csc_read_merge.sv",
+    "build/traffic/src/rtl/csc_req_in.sv",
+    "build/traffic/src/rtl/csc_pipeline.sv",
+    "build/traffic/src/rtl/csc_tag_array.sv",
+    "build/traffic/src/rtl/csc_bank_array.sv",
+    "build/traffic/src/rtl/csc_miss_queue.sv",
+    "build/traffic/src/rtl/csc_fill_unit.sv",
+    "build/traffic/src/rtl/csc_wt_queue.sv",
+    "build/traffic/src/rtl/csc_check_queue.sv",
+    "build/traffic/src/rtl/csc_config.sv",
+    "build/traffic/src/rtl/chiffchaff.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "rclk_a",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "rclk_b",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rclk_a_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rclk_b_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "chiffchaff_tb",
+    "files": [
+      "build/traffic/src/tb/models/fakeregfile_128x64.sv",
+      "build/traffic/src/tb/models/fakeram7_64x28.sv",
+      "build/traffic/src/tb/chiffchaff_tb.sv"
+    ],
+    "inc": [
+      "build/traffic/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=collide",
+      "+test=queues",
+      "+test=port_reset",
+      "+test=core_reset",
+      "+test=mismatch,config",
+      "+test=latency,traffic_resets",
+      "+test=stream_miss,stream_burst",
+      "+test=model_cases",
+      "+test=one_port,wt_saturation"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/traffic/src/model/csc_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/chiffchaff_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
