@@ -77,12 +77,15 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	$$(call run,$(1),NETLIST=$(BUILD)/synth/$(TOP).v $$(PNR_RUN) flow/$(1).tcl)
 endef
 
+# An ECO's sub-make works on the ECO's own database, so it has no rules for the stages before
+ifndef ECO_SUBMAKE
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v,flow/settings/floorplan.tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/floorplan.odb,flow/settings/pdn.tcl))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.odb,flow/settings/scan.tcl))
 $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/scan_swap.odb,flow/settings/place.tcl))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/global_place.odb,flow/settings/scan.tcl))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,flow/settings/place.tcl))
+endif
 
 # The floorplan target includes the power grid
 floorplan: $(BUILD)/pdn/pdn.odb
@@ -135,11 +138,13 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	$$(call run,$(1),STAGE=$(1) $$(PNR_RUN) flow/$(2).tcl)
 endef
 
+ifndef ECO_SUBMAKE
 $(eval $(call tree_stage,cts,cts,$(PLACED),flow/settings/floorplan.tcl flow/settings/place.tcl))
 $(eval $(call tree_stage,global_route,global_route,$(BUILD)/cts/cts.odb))
 $(eval $(call tree_stage,detail_route,detail_route,$(BUILD)/global_route/global_route.odb))
 $(eval $(call tree_stage,eco_setup,eco,$(BUILD)/detail_route/detail_route.odb))
 $(eval $(call tree_stage,eco,eco,$(BUILD)/eco_setup/eco_setup.odb))
+endif
 $(eval $(call tree_stage,final,finish,$(BUILD)/eco/eco.odb,flow/merge_gds.py))
 
 FINAL_VIEWS := $(addprefix $(BUILD)/final/$(TOP).,def gds v)
@@ -214,6 +219,9 @@ equiv: $(PLACED)
 
 equivalence:
 	$(call equivalence,$(BUILD)/detail_place/$(TOP).v,$(BUILD)/equiv)
+
+equivalence-of:
+	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR))
 
 clean:
 	rm -rf $(BUILD)
@@ -300,3 +308,8 @@ picture:
 include flow/views.mk
 
 include tests/netlist/netlist.mk
+
+# Functional ECOs on the routed layout
+ifndef ECO_SUBMAKE
+include eco/traffic.mk
+endif
