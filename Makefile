@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(CONSTRAINTS)
 REPORTS := $(BUILD)/reports
 
-.PHONY: timing-8000 failing-paths stream-rate area ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
+.PHONY: base-signoff equivalence-of timing-8000 failing-paths stream-rate area ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
 .DELETE_ON_ERROR:
 
 all: place check-place
@@ -268,7 +268,7 @@ model:
 # Everything that a landing must pass, step by step, with a count at the end. The sources'
 # checks and the placed design's run side by side, since neither reads the other's results.
 # The routed steps run in make signoff.
-CI_SOURCE_STEPS := test bench
+CI_SOURCE_STEPS := test bench traffic-model-test traffic-bench
 CI_PLACED_STEPS := place check-place equiv early
 ci:
 	@$(MAKE) --no-print-directory -j 2 ci-source ci-placed
@@ -279,10 +279,16 @@ ci-source:
 ci-placed:
 	@$(MAKE) --no-print-directory steps STEPS="$(CI_PLACED_STEPS)"
 
-# The whole level from the sources to GDS, the sign-off run and our own checks of the layout
-SIGNOFF_STEPS := layout clock-check check-final scan-shift reset-x views check-views full-signoff
+# Release 1.3: release 1.2's layout from the sources, held to run route-10, the ECO on it, our
+# own checks of the ECO's layout and the sign-off run of the ECO's configuration
+SIGNOFF_STEPS := base-check traffic-layout traffic-checks traffic-full-signoff
 signoff:
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
+
+# Release 1.2 alone: the whole level from the sources to GDS, our checks and its sign-off run
+BASE_SIGNOFF_STEPS := layout clock-check check-final scan-shift reset-x views check-views full-signoff
+base-signoff:
+	@$(MAKE) --no-print-directory steps STEPS="$(BASE_SIGNOFF_STEPS)"
 
 full-signoff: $(FINAL_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out build/signoff/$(TOP)
