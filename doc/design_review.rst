@@ -454,7 +454,7 @@ DDR5-8800 grade
 ---------------
 
 Release 1.1 was reviewed in the same way before the block moved to 909 ps, against the requirements, the
-specification and release 1.1's run records, which gave rows B1 to B5.
+specification and release 1.1's run records, which gave rows B1 to B10.
 
 .. list-table::
    :header-rows: 1
@@ -501,3 +501,110 @@ specification and release 1.1's run records, which gave rows B1 to B5.
      - Each mode sets a variable of its own, one core period (909 ps) in ``func`` and 1000 ps in ``shift``, and
        the common file takes it.
      - Sign-off ``sdc`` and ``exceptions`` in signoff-7
+   * - B6
+     - With the testbench and the design file left at 1.0 ns, sign-off's ``power`` check would run the workload at
+       another clock than the 909-ps constraints, and power and drop would be those of the wrong clock.
+     - moderate
+     - The design file gives 0.909 ns for all three clocks, and the locked bench runs at that period
+       (``+period_ns=0.909``).
+     - Sign-off ``sdc`` and ``power`` in signoff-7 and release-3
+   * - B7
+     - Bounds written from the shift clock's period would be 10 ns in shift mode and break the locked 1.0-ns bound
+       on every ``set_max_delay``.
+     - moderate
+     - Shift mode's variable is 1000 ps, not its clock period (row B5).
+     - Sign-off ``exceptions`` and ``constrained`` in signoff-7
+   * - B8
+     - The DRAM latency is fixed in nanoseconds, so at 1.1 GHz it is 55 cycles, not 50, and the streaming-miss
+       figure at 50 cycles overstates this grade. At 55 cycles the 32-entry check queues bind.
+     - moderate
+     - ``make stream-rate`` measures the paced stream at 50, 55 and 60 cycles (915, 875 and 822 per kcycle). The
+       specification gives the 55-cycle figure, and its shortfall stays an open point, since the queues keep the
+       32 entries that the requirements give them.
+     - Run record rate-2, specification section Rate and sizes
+   * - B9
+     - Sign-off's worst path was a port path whose budget does not scale with the clock, and the specification's
+       port budgets and the interface's clock table would go stale at 909 ps.
+     - minor
+     - The specification gives what each budget leaves inside the block at 909 ps (429, 379, 479, 329 and 479 ps),
+       and the interface's clock table is at 909 ps. Sign-off's worst path at 909 ps is internal, from the fill
+       unit's line register to its line address.
+     - Sign-off ``timing`` in signoff-7
+   * - B10
+     - The locked die leaves about 770 um2 of placed area, which upsizing for 91 ps could use up.
+     - moderate
+     - The outline comes from the placed area at 909 ps (16,811 um2), at 53%, and the die is 33,033 um2, under the
+       34,400 um2 goal.
+     - Run record route-10, ``make check-final``, goal ``die_area_um2`` in release-3
+
+Release 1.3 ECO
+---------------
+
+The job of release 1.3, the traffic counters as a functional ECO, was reviewed against the requirements, the
+specification and release 1.2's records before it was done, which gave rows D1 to D8. Rows D4 to D8 were found
+by reading the job before it began, and each was checked against the requirements and sign-off's notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The review table had rows B1 to B5, but release 1.2's review gave B6 to B10 too (power at 909 ps, the shift
+       bound, the DRAM latency in cycles, the port path and stale documents, the die).
+     - minor
+     - Rows B6 to B10 are in section DDR5-8800 grade, each with what closed it.
+     - This table
+   * - D2
+     - Sign-off's ``rtl`` check leaves 262 of 63,081 compare points (the miss queue's ``entries_freed`` and more)
+       to random simulation, and ``make equiv`` proves only the placed netlist.
+     - moderate
+     - ``make traffic-equiv`` proves the ECO's routed netlist equal to the patched RTL with eqcheck. The proof
+       covers every output and macro input of the block with the registers free, so the behaviour of the
+       registers that ``rtl`` leaves to simulation is proved through what they drive, though not register by
+       register.
+     - ``make traffic-equiv`` (run record eco-1), sign-off ``equiv`` in signoff-8
+   * - D3
+     - Sign-off's ``drc`` judges 72 of the die's 357 windows a run, and one draw of mutants judges the bench.
+     - moderate
+     - Sign-off ``drc`` ran again with other seeds and ``mutants`` with another draw on the patched RTL. The
+       reports do not name the windows, so the seeds run are recorded.
+     - Run record signoff-8
+   * - D4
+     - A first draft changed ``rtl/`` and ``tb/`` in place, which the requirements' ECO rule forbids, and which
+       would fail CI's equivalence of the base and the bench's lock.
+     - severe
+     - The RTL, model and testbench changes are patches in ``eco/traffic``, applied to a copy in the build folder,
+       and ``rtl/`` and ``tb/`` are release 1.2's.
+     - ``make base-check``, sign-off ``lock`` in CI
+   * - D5
+     - Taking the fill counter to saturation through the pins needs about 900,000 cycles, past the bench's
+       watchdog and run time.
+     - minor
+     - The fill counter is checked at every reply, both counters use the saturating function whose clamp the drop
+       counter's test and the new write-through test reach, and the fill counter's clamp is listed as untested at
+       the pins.
+     - Runs ``+test=one_port,wt_saturation`` and ``+test=latency,traffic_resets``, README open items
+   * - D6
+     - An ``except`` of only the removed cells and the new sinks fails ``placement`` on a resized start cell that
+       moves, and ``clock_tree`` on any added clock buffer.
+     - moderate
+     - The ECO locks every start cell and marks it dont_touch during the repair, and hangs the new flops on
+       existing leaves, so no start cell is resized or moved and no clock buffer is added.
+     - Sign-off ``frozen`` in signoff-8 (0 resized, 0 moved)
+   * - D7
+     - The chain check reads the base's stitch log and netlist, so it would pass on the base whatever the ECO did.
+     - moderate
+     - The ECO writes its chains in the stitching step's form in its own folder, and ``make traffic-checks`` runs
+       the chain trace and the shift simulation on the ECO's netlist and that log.
+     - ``make traffic-checks`` (20 chains, 19,810 flops)
+   * - D8
+     - Destroying wires only on the touched nets stops detailed routing at DRT-1231 on this kit.
+     - moderate
+     - When detailed routing stops at DRT-1231, the ECO destroys the wires of the named pins' nets and routes
+       again, up to four times. In run eco-1 routing finished at the first attempt, so this path has not run.
+     - Run record eco-1

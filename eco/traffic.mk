@@ -9,7 +9,7 @@ TRAFFIC_RTL := $(patsubst rtl/%,$(TRAFFIC_SOURCES)/rtl/%,$(RTL_FILES))
 TRAFFIC_CONFIG := signoff/chiffchaff_traffic.toml
 TRAFFIC_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py model/*.m model/*.sh)) tests/cases/rs_vectors.txt
 
-.PHONY: traffic-equiv traffic-sources traffic-synth base-check base-record traffic-eco traffic-layout traffic-checks \
+.PHONY: traffic-picture traffic-equiv traffic-sources traffic-synth base-check base-record traffic-eco traffic-layout traffic-checks \
 	traffic-bench traffic-model-test traffic-keep-views traffic-signoff traffic-full-signoff
 
 # Patched copy of the sources
@@ -111,3 +111,13 @@ traffic-signoff:
 traffic-equiv:
 	@$(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD=$(TRAFFIC_FLOW) RTL_FILES="$(TRAFFIC_RTL)" equivalence-of \
 		EQUIV_NETLIST=$(TRAFFIC_FLOW)/final/$(TOP).v EQUIV_DIR=$(TRAFFIC)/equiv
+
+# The README's picture: the ECO's layout with the cells that it added ringed
+traffic-picture:
+	@mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TRAFFIC_FLOW)/final/$(TOP).def PICTURE_PNG=build/picture/traffic.png \
+		openroad -exit -no_splash flow/eco_picture.tcl > build/picture/traffic.log 2>&1
+	awk -F'\t' '$$1 == "cell added" { print $$2 }' $(TRAFFIC_FLOW)/eco/changes.tsv > build/picture/traffic_added.txt
+	python3 scripts/picture_marks.py --def $(TRAFFIC_FLOW)/final/$(TOP).def --names build/picture/traffic_added.txt \
+		--image build/picture/traffic.png --out build/picture/traffic_marked.png
+	convert build/picture/traffic_marked.png -resize 640x -colors 32 runs/eco_traffic.png

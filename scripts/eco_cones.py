@@ -44,6 +44,7 @@ class Design(Netlist):
     def __init__(self, path, functions):
         self.functions = functions
         self.bus_bits = {}
+        self.macro_inputs = {}
         super().__init__(path)
         self.memo = {}
         self.supports = {}
@@ -54,24 +55,14 @@ class Design(Netlist):
             else:
                 self.outputs.append(port)
 
-    def statement(self, tokens):
-        super().statement(tokens)
-        if len(tokens) < 3 or tokens[2] != "(" or tokens[0] in ("module", "assign"):
-            return
-        name = net_name(tokens[1])
-        index = 3
-        while index < len(tokens):
-            if tokens[index] != "." or index + 2 >= len(tokens) or tokens[index + 2] != "(":
-                index += 1
-                continue
-            pin = tokens[index + 1]
-            end = tokens.index(")", index + 3)
-            nets = [net_name(token) for token in tokens[index + 3:end] if token not in "{},"]
-            index = end + 1
-            if len(nets) > 1:
-                # A concatenation lists the most significant bit first
-                for bit, net in enumerate(reversed(nets)):
-                    self.bus_bits[(name, pin, net)] = bit
+    def connection(self, name, kind, pin, nets):
+        # A concatenation lists the most significant bit first
+        if len(nets) > 1:
+            for bit, net in enumerate(reversed(nets)):
+                self.bus_bits[(name, pin, net)] = bit
+        if MACRO.match(kind) and not (pin in OUTPUT_PINS or pin.endswith("_out")):
+            for bit, net in enumerate(reversed(nets)):
+                self.macro_inputs[(name, pin if len(nets) == 1 else f"{pin}[{bit}]")] = net
 
     def reference(self, net):
         """Where a cone leaf comes from, in names that both netlists share."""
@@ -145,7 +136,7 @@ class Design(Netlist):
 
 
 def compare(base, new):
-    """Registers and output ports whose logic differs under the same random patterns, and those added or removed."""
+    """Registers, outputs and macro inputs whose logic differs under the same random patterns, and registers added or removed."""
     base_registers = base.registers()
     new_registers = new.registers()
     changed = []
@@ -159,6 +150,8 @@ def compare(base, new):
     # The scan outputs are tied off in the RTL and driven by the chains in the layout
     outputs = [port for port in new.outputs if not port.startswith("scan_out")]
     changed_outputs = [port for port in outputs if base.value(port) != new.value(port)]
+    changed_outputs += [f"{name}/{pin}" for (name, pin), net in sorted(new.macro_inputs.items())
+                        if (name, pin) not in base.macro_inputs or base.value(base.macro_inputs[(name, pin)]) != new.value(net)]
     return sorted(changed), added, removed, changed_outputs
 
 
@@ -258,6 +251,8 @@ def main():
     changed, added, removed, changed_outputs = compare(base, new)
     if removed:
         sys.exit(f"registers removed by the change are not handled: {', '.join(removed[:5])}")
+    if any("/" in output for output in changed_outputs):
+        sys.exit(f"macro inputs changed by the change are not handled: {', '.join(changed_outputs[:5])}")
 
     patch = Patch(new, base, args.prefix)
     new_registers = new.registers()

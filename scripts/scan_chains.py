@@ -61,6 +61,7 @@ class Netlist:
             end = tokens.index(")", index + 3)
             nets = [net_name(token) for token in tokens[index + 3:end] if token not in "{},"]
             index = end + 1
+            self.connection(name, kind, pin, nets)
             # A bus of a macro is a concatenation, and only single-bit pins are traced
             if len(nets) == 1:
                 pins[pin] = nets[0]
@@ -70,6 +71,9 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
         self.cells[name] = (kind, pins)
+
+    def connection(self, name, kind, pin, nets):
+        """A pin of a cell and the nets on it, most significant bit first, for netlists that keep more."""
 
     def port_net(self, port):
         # An output port is driven by an assign or straight by a cell pin
