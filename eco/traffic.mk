@@ -9,7 +9,7 @@ TRAFFIC_RTL := $(patsubst rtl/%,$(TRAFFIC_SOURCES)/rtl/%,$(RTL_FILES))
 TRAFFIC_CONFIG := signoff/chiffchaff_traffic.toml
 TRAFFIC_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py model/*.m model/*.sh)) tests/cases/rs_vectors.txt
 
-.PHONY: traffic-picture traffic-equiv traffic-sources traffic-synth base-check base-record traffic-eco traffic-layout traffic-checks \
+.PHONY: traffic-stream-rate traffic-picture traffic-equiv traffic-sources traffic-synth base-check base-record traffic-eco traffic-layout traffic-checks \
 	traffic-bench traffic-model-test traffic-keep-views traffic-signoff traffic-full-signoff
 
 # Patched copy of the sources
@@ -121,3 +121,9 @@ traffic-picture:
 	python3 scripts/picture_marks.py --def $(TRAFFIC_FLOW)/final/$(TOP).def --names build/picture/traffic_added.txt \
 		--image build/picture/traffic.png --out build/picture/traffic_marked.png
 	convert build/picture/traffic_marked.png -resize 640x -colors 32 runs/eco_traffic.png
+
+# Streaming-miss rates of the patched sources, as make stream-rate measures release 1.2's
+traffic-stream-rate: traffic-sources
+	@python3 scripts/stream_rate.py --out $(TRAFFIC)/stream_rate --period-ns 0.909 --design eco/traffic/design.json \
+		--testbench $(TRAFFIC_SOURCES)/tb/chiffchaff_tb.sv \
+		--simulate '$(call bench_simulation,$(TRAFFIC)/stream_rate/sources.f,$(TRAFFIC_SOURCES)/tb,chiffchaff_tb)'

@@ -59,11 +59,11 @@ def measurement_copy(source):
     return text
 
 
-def source_list(design, testbench_copy):
+def source_list(design, testbench, testbench_copy):
     bench = design["bench"]
-    if TESTBENCH not in bench["files"]:
-        fail(f"design.json: the bench files do not include {TESTBENCH}")
-    bench_files = [str(testbench_copy) if name == TESTBENCH else name for name in bench["files"]]
+    if testbench not in bench["files"]:
+        fail(f"the design file's bench files do not include {testbench}")
+    bench_files = [str(testbench_copy) if name == testbench else name for name in bench["files"]]
     return design["files"] + CELL_MODELS + bench_files
 
 
@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command, without the plusargs")
     parser.add_argument("--out", default="build/stream_rate")
     parser.add_argument("--testbench", default=TESTBENCH, help="testbench to copy")
+    parser.add_argument("--design", default="design.json", help="design file that lists the sources")
     parser.add_argument("--period-ns", type=float, default=0.909)
     args = parser.parse_args()
 
@@ -83,8 +84,8 @@ def main():
         (out / name).unlink(missing_ok=True)
     testbench_copy = Path(args.out) / Path(TESTBENCH).name
     (ROOT / testbench_copy).write_text(text)
-    design = json.loads((ROOT / "design.json").read_text())
-    (out / "sources.f").write_text("\n".join(source_list(design, testbench_copy)) + "\n")
+    design = json.loads((ROOT / args.design).read_text())
+    (out / "sources.f").write_text("\n".join(source_list(design, args.testbench, testbench_copy)) + "\n")
 
     # Run
     command = shlex.split(args.simulate) + PLUSARGS + [f"+period_ns={args.period_ns:g}"]
