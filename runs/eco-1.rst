@@ -71,7 +71,8 @@ the south edge) average out. Their flops hang on five leaves of the free-running
 73, 96 and 137), none beyond the 33 sinks of the fullest leaf, and none below ``clkbuf_leaf_16``, whose branch
 sets the port-register skew. They joined chains 4 to 7 ahead of their nearest scan flop, and the longest chain
 grew from 1,070 to 1,084 flops. 476 nets whose pins changed were routed again, and detailed routing ended
-without DRT-1231 and without a violation. ``make traffic-checks`` (scan shift, reset from X on both netlists,
+without DRT-1231 and without a violation. ``eco-1-changes.tsv`` lists every cell added, removed or changed, every
+fill cell removed, the clock leaves that took new sinks and every net routed again. ``make traffic-checks`` (scan shift, reset from X on both netlists,
 the floorplan and scan targets, clock figures, timing at 1000 ps, views and their check) passes, and the LEF
 equals release 1.2's.
 

@@ -6,22 +6,22 @@ folds the parity of each write's byte-masked delta into the cached symbols and w
 and joins each line that returns on the two forwarded-clock PHY read ports with its check bytes on the way to
 the decoder. Fills land in a pool of eight fill buffers shared by both ports, loaded over one fill line. The controller's 576-bit PHY
 write-data bus crosses the block in two register stages. The block is one flat level, `chiffchaff`, in ASAP7
-at 1.1 GHz, the core clock of DDR5-8800: 52,912 cells at synthesis and 20 SRAM macros.
+at 1.1 GHz, the core clock of DDR5-8800: 52,722 cells at synthesis and 20 SRAM macros. Release 1.3 adds the
+fill requests and write-throughs sent to the status reply, so that the controller's software sees what inline
+ECC costs a channel in DRAM reads and writes.
 
-![Placed layout](runs/placed.png)
+![ECO layout](runs/eco_traffic.png)
 
-The placed design of run route-10 (`make picture`, `flow/picture.tcl`): the sixteen symbol banks in facing
-pairs, the four tag macros stacked in the north-east, the write-data entry's rows under its pins in the
-north-west, the two read ports' regions in the south-east, and the pins (red on M5 to the north and south, green
-on M4 to the east and west).
+Release 1.3's routed layout (`make traffic-picture`, `flow/eco_picture.tcl`) without wires and fill: the
+sixteen symbol banks in facing pairs, the four tag macros stacked in the north-east, and the 336 cells that the
+ECO added ringed in white. The counters stand between bank columns two and three, and the decoder register's
+new input gates along the south edge beside it.
 
-Release 1.2 closes the block at 909 ps on all three clocks, the DDR5-8800 grade, with the function, sizes and
-every budget in picoseconds of release 1.1 (run records speed-1, speed-2 and route-10). Three RTL changes took
-the slowest logic off the paths that missed at 909 ps, and the write-data bus's first stage now stands right
-under its pins with a second delay cell on each bit. The whole sign-off run of its candidate, commit cb562a0
-(`make signoff` on a clean checkout, run signoff-7), ended `SIGNOFF PASS chiffchaff: 29 passed; not
-applicable: frozen, antenna, levels, faults, record`, with every goal met and nothing pending. The release
-run on commit 8371d28 ended `SIGNOFF PASS` as well, so Release 1.2 is 8371d28 (see Release).
+Release 1.3 went in as a functional ECO on release 1.2's routed layout (run record eco-1). `make signoff` rebuilds
+release 1.2's layout from `rtl/` and the flow, holds it to run route-10, and applies the ECO, whose RTL, model
+and testbench changes are patches in `eco/traffic` (specification, section Release 1.3: traffic counters).
+The pins, the outline, every placed cell and the clock tree of release 1.2 stay, 336 cells are added and 64
+removed. SIGNOFF_SENTENCE
 Open items that no sign-off check judges are listed at the end.
 
 ## Targets and results
@@ -86,7 +86,8 @@ checkout. The column Release 1.1 gives the figure of release 1.1 (route-9 and si
 | `runs/` | run records and the table of runs |
 | `tests/cases/` | vectors and inputs written by the project, with their generators |
 | `tests/netlist/` | scan-shift and reset-from-X testbenches of the netlists |
-| `views/` | hand-off LEF and Liberty, generated (see its README) |
+| `views/` | release 1.2's hand-off LEF and Liberty, generated (see its README) |
+| `eco/traffic/` | release 1.3's ECO: patches of the RTL, model and testbench, the patched copy's design file, the record of its start layout, its make rules and its hand-off views |
 
 ## Tools
 
@@ -114,13 +115,22 @@ verdict SIGNOFF PASS counts as signed off. `make model` also needs Rumur.
     make reset-x      # four-state reset of the final and synthesized netlists
     make views        # hand-off views; make check-views checks them, make keep-views renews views/
     make figures      # capture figures, clock insertion, scan chains, power and drop for the integration notes
-    make ci           # the test command that CI runs: test to early above, two chains side by side
-    make signoff      # the routed level from a clean checkout: layout to reset-x above, the views and
-                      # the whole sign-off run, which writes its figures to runs/signoff.csv
+    make ci           # the test command that CI runs: test to early above and the ECO's sources' checks
+    make base-check   # release 1.2's layout from rtl/ and the flow, held to run route-10
+    make traffic-layout   # release 1.3: the patched copy, its synthesis, the ECO on release 1.2's layout, GDS
+    make traffic-checks   # scan-shift, reset-x, check-final, clock-check, timing-8000 and views on the ECO
+    make traffic-equiv    # the ECO's routed netlist proved equal to the patched RTL
+    make traffic-bench    # sign-off's lock, design and bench checks of the patched sources
+    make traffic-stream-rate  # streaming-miss rates of the patched sources
+    make traffic-picture  # the README's picture, with the ECO's cells ringed
+    make signoff      # release 1.3 from a clean checkout: base-check, the ECO, its checks and the whole
+                      # sign-off run of chiffchaff_traffic, which writes its figures to runs/signoff.csv
+    make base-signoff # release 1.2 alone: its layout, checks, views and sign-off run of chiffchaff
     make model        # protocol models (outside CI)
 
 CI (`.ci/run`) runs `make ci`, which runs two chains side by side: the reference model's tests, the read-port
-bench and sign-off's lock, design, bench, coverage and mutant checks; and synthesis to detailed placement with
+bench, sign-off's lock, design, bench, coverage and mutant checks, and the patched copy's model tests and
+sign-off's lock, design and bench checks of `signoff/chiffchaff_traffic.toml`; and synthesis to detailed placement with
 its timing and congestion checks, the placement check script, equivalence of the placed netlist, and sign-off's
 early check of the placed DEF. The routed steps run in `make signoff`. A clean-checkout trial of `.ci/run` with an empty HOME
 passed in 29 minutes at commit 8b7174b, while the release run release-3 shared the machine. The early check sets
