@@ -9,7 +9,7 @@ TRAFFIC_RTL := $(patsubst rtl/%,$(TRAFFIC_SOURCES)/rtl/%,$(RTL_FILES))
 TRAFFIC_CONFIG := signoff/chiffchaff_traffic.toml
 TRAFFIC_COPIED := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv model/*.py model/*.m model/*.sh)) tests/cases/rs_vectors.txt
 
-.PHONY: traffic-stream-rate traffic-picture traffic-equiv traffic-sources traffic-synth base-check base-record traffic-eco traffic-layout traffic-checks \
+.PHONY: traffic-figures traffic-stream-rate traffic-picture traffic-equiv traffic-sources traffic-synth base-check base-record traffic-eco traffic-layout traffic-checks \
 	traffic-bench traffic-model-test traffic-keep-views traffic-signoff traffic-full-signoff
 
 # Patched copy of the sources
@@ -127,3 +127,7 @@ traffic-stream-rate: traffic-sources
 	@python3 scripts/stream_rate.py --out $(TRAFFIC)/stream_rate --period-ns 0.909 --design eco/traffic/design.json \
 		--testbench $(TRAFFIC_SOURCES)/tb/chiffchaff_tb.sv \
 		--simulate '$(call bench_simulation,$(TRAFFIC)/stream_rate/sources.f,$(TRAFFIC_SOURCES)/tb,chiffchaff_tb)'
+
+# Figures of the ECO's layout for the integration notes, with power and drop from its sign-off run
+traffic-figures:
+	@$(TRAFFIC_MAKE) figures SIGNOFF_RUN=$(or $(TRAFFIC_SIGNOFF_RUN),build/signoff/$(TOP)_traffic)
