@@ -1,6 +1,18 @@
 --- a/tb/chiffchaff_tb.sv
 +++ b/tb/chiffchaff_tb.sv
-@@ -332,6 +332,14 @@
+@@ -33,6 +33,11 @@
+   // with room for slow credits
+   localparam int RESEND_DRAIN_LIMIT = 400;
+ 
++  // A port's resends while the other port stays in reset. Four of them leave within about 25 edges of the pin's
++  // rise, and the limit leaves room for credits and installs, well inside the other port's hold
++  localparam int RESEND_BESIDE_LIMIT = 150;
++  localparam int RESEND_BESIDE_HOLD = 600;
++
+   // The core sees a port up at the fifth core edge after the second rclk edge at which the port's pin and the
+   // core's pin are high: two synchronizer flops on each side and two flops of the core's port state. The flag
+   // is internal and the netlist simulations run this bench too, so the edge is counted from the clocks.
+@@ -332,6 +337,14 @@
      int       count_stale;
      int       count_either [2];
  
@@ -15,7 +27,7 @@
      // Background traffic
      logic     chaos;
      logic     traffic_on;
-@@ -1278,6 +1286,8 @@
+@@ -1278,6 +1291,8 @@
        data[111:96] = 16'(count_flushed[0] + extra[0]);
        data[127:112] = 16'(count_flushed[1] + extra[1]);
        data[143:128] = count_stale > 16'hffff ? 16'hffff : 16'(count_stale);
@@ -24,7 +36,7 @@
        return data;
      endfunction
  
-@@ -1286,6 +1296,7 @@
+@@ -1286,6 +1301,7 @@
        logic [543:0] expected;
  
        replies_seen++;
@@ -32,7 +44,7 @@
        if (status_q.size() == 0) begin
          fail($sformatf("status reply with tag %h that no status read asked for", dec_tag));
          return;
-@@ -1296,8 +1307,11 @@
+@@ -1296,8 +1312,11 @@
        if (dec_chk_ok !== 1'b1) fail("status reply without dec_chk_ok");
        expected = status_expected(dec_data);
        if (dec_data !== expected) begin
@@ -46,7 +58,7 @@
        end
  
        // what either counter took is now known
-@@ -1308,6 +1322,14 @@
+@@ -1308,6 +1327,14 @@
        count_either[1] = 0;
      endfunction
  
@@ -61,7 +73,7 @@
      // Lookups after the line that faulted a port may be dropped or flushed
      function void fault_port(input logic port, input longint sampled);
        int keep;
-@@ -1633,6 +1655,7 @@
+@@ -1633,6 +1660,7 @@
            check_lateness();
            check_fill();
            check_write_through();
@@ -69,7 +81,7 @@
            check_ready_reasons();
            note_ready_after_up();
            if (fill_credit === 1'b1) fill_out--;
-@@ -1860,6 +1883,10 @@
+@@ -1860,6 +1888,10 @@
        for (int i = 0; i < 8; i++) due_kind[i] = DUE_EMPTY;
        count_dropped = 0;
        count_stale = 0;
@@ -80,7 +92,7 @@
        check_base = 0;
        check_base_old = 0;
        config_waiting = 0;
-@@ -2165,6 +2192,11 @@
+@@ -2165,6 +2197,11 @@
        exact_waiting = 0;
        count_dropped = 0;
        count_stale = 0;
@@ -92,7 +104,16 @@
        worst_latency = 0;
        lines_out = 0;
        window_start = -1;
-@@ -4136,6 +4168,134 @@
+@@ -2252,6 +2289,8 @@
+   csc_tb_model m;
+   string parts [$];
+   string part;
++  string later_list;
++  string later_parts [$];
+ 
+   event core_tick;
+   event phy_tick_a;
+@@ -4136,6 +4175,329 @@
      pool_probes();
    endtask
  
@@ -224,15 +245,250 @@
 +                       m.count_write_throughs));
 +  endtask
 +
++  // Lookups that wait on one fill buffer while port B lines whose data the scheduler holds back keep the buffers
++  // below it, for every buffer of the pool. Port A returns their data late, so they still wait when the install
++  // ends, and a port B miss behind them takes the lowest free buffer. A buffer freed before its last lookup has
++  // left takes that miss's fill under the lookups, and a buffer never freed leaves the pool one short, which stops
++  // the lookups above seven held buffers and the pool probes
++  task automatic run_pool_readers();
++    longint key;
++
++    m.run_limit = m.cycle + RUN_LIMIT;
++    fresh_start(1, 8);
++    for (int held = 0; held < FILL_BUFFERS; held++) begin
++      for (int readers = 2; readers <= 4; readers++) begin
++        m.data_reads_held[1] = 1;
++        for (int n = 0; n < held; n++) m.push(m.make_lookup(m.fresh_key(1'b1), m.below(16)));
++        wait_requests(POOL_TAKE_LIMIT, "port B lines below the waiting lookups");
++
++        m.read_extra[0] = 60;
++        key = m.fresh_key(1'b0);
++        for (int n = 0; n < readers; n++) m.push(m.make_lookup(key, (2 * n + readers) % 16));
++        wait_requests(POOL_TAKE_LIMIT,
++                      $sformatf("%0d lookups waiting on the buffer above %0d held ones", readers, held));
++        wait_core(30);
++        m.push(m.make_lookup(m.fresh_key(1'b1), m.below(16)));
++        wait_core(60);
++
++        m.read_extra[0] = 0;
++        m.data_reads_held[1] = 0;
++        wait_quiet(1000, $sformatf("%0d lookups waiting on the buffer above %0d held ones", readers, held));
++      end
++    end
++    pool_probes();
++  endtask
++
++  // Entries 13 to 15 of the miss queue are reached only with most of it in use. Six updated lines of port B wait in
++  // its reset and seven port A lookup misses wait for slow fills, so the next port A miss takes entry 13. Updates
++  // to one slot of that line then convert the entry and fold into it while the line waits for its fill and while
++  // it is installed, and lookups of the slot in between store the folded parity
++  task automatic run_upper_entries();
++    longint key;
++    int slot;
++
++    m.run_limit = m.cycle + RUN_LIMIT;
++    fresh_start(1, 8);
++    fork
++      port_reset_pin(1, 500);
++      begin
++        while (!m.port_low[1] || m.cycle <= m.port_fall_cycle[1] + PORT_DROP_WINDOW + 1) @(core_tick);
++        for (int n = 0; n < 6; n++) m.push(m.make_update(m.fresh_key(1'b1), m.below(16)));
++        m.fill_extra_latency = 120;
++        for (int n = 0; n < 7; n++) m.push(m.make_lookup(m.fresh_key(1'b0), m.below(16)));
++        wait_requests(100, "misses below entry 13");
++        m.fill_extra_latency = 240;
++        key = m.fresh_key(1'b0);
++        slot = m.below(16);
++        m.push(m.make_lookup(key, slot));
++        wait_requests(100, "miss in entry 13");
++        m.fill_extra_latency = 0;
++
++        for (int n = 0; n < 160; n++) begin
++          if (n % 4 == 3) m.push(m.make_lookup(key, slot));
++          else m.push(m.make_update(key, slot));
++          if (m.req_q.size() >= 4) wait_requests(400, "requests to the line in entry 13");
++        end
++        wait_requests(400, "requests to the line in entry 13");
++      end
++    join
++    for (int n = 0; n < 4; n++) m.push(m.make_lookup(key, m.below(16)));
++    m.push(m.make_status(1'b1));
++    wait_quiet(1500, "line in entry 13");
++  endtask
++
++  // Stray data lines on faulted ports and stale fill lines take the tag-mismatch counters of both ports and the
++  // stale-fill counter to 1023, 2047 and 4095, so every counter bit up to bit 11 is read as 1, and the port resets
++  // that end the faults keep them
++  task automatic run_mismatch_counts();
++    read_t read;
++    int counts [3];
++    int lines;
++
++    m.run_limit = m.cycle + 40000;
++    fresh_start(1, 8);
++    counts = '{1023, 2047, 4095};
++    read.key = 0;
++    for (int round = 0; round < 3; round++) begin
++      lines = counts[round] - m.count_mismatch[0];
++      for (int p = 0; p < 2; p++) begin
++        for (int n = 0; n < lines; n++) begin
++          read.fill = 0;
++          read.fake = 0;
++          read.tag = {1'b0, 7'(m.random64())};
++          read.data = m.random_line();
++          read.issue = m.cycle;
++          read.ready = 0;
++          m.issue_q[p].push_back(read);
++
++          // every other line a fill line that names no waiting entry, alternating between the ports
++          if (n % 2 == p) begin
++            read.fill = 1;
++            read.fake = 1;
++            read.tag = {1'b1, 7'(m.random64())};
++            read.ready = m.cycle;
++            m.read_q[p].push_back(read);
++          end
++        end
++      end
++      wait_quiet(6 * lines, "stray data lines and stale fills");
++      if (m.count_mismatch[0] != counts[round] || m.count_mismatch[1] != counts[round] ||
++          m.count_stale != counts[round])
++        m.fail($sformatf("bench: %0d and %0d tag mismatches and %0d stale fills, %0d planned", m.count_mismatch[0],
++                         m.count_mismatch[1], m.count_stale, counts[round]));
++      status_read(1'(round), "status read after stray lines");
++    end
++
++    for (int p = 0; p < 2; p++) port_reset(p, RESET_CYCLES, 0, 0, 1);
++    wait_core(PORT_SERVE_EDGE + 20);
++    for (int p = 0; p < 2; p++)
++      for (int n = 0; n < 4; n++) m.push(m.make_lookup(m.pick_line(1'(p)), m.below(16)));
++    wait_quiet(600, "lookups after the faults");
++    status_read(1'b0, "status read after the port resets");
++  endtask
++
++  // Seven lines of every set, installed in rounds, so the installs of each set pass through all four ways whatever
++  // its pseudo-LRU bits, and then an invalidation. The last four lines of a set hold its ways, and every one of them
++  // must miss afterwards
++  task automatic run_set_invalidation();
++    longint lines [64][$];
++    longint key;
++
++    m.run_limit = m.cycle + 40000;
++    fresh_start(1, 4);
++    for (int round = 0; round < 7; round++) begin
++      for (int set = 0; set < 64; set++) begin
++        key = m.make_key(28'(m.random64()), 6'(set));
++        lines[set].push_back(key);
++        m.push(m.make_lookup(key, m.below(16)));
++      end
++      wait_quiet(4000, "a line in every set");
++      wait_core(SETTLE_CYCLES);
++    end
++
++    m.push(m.make_config(m.check_base));
++    for (int set = 0; set < 64; set++)
++      for (int i = 3; i < 7; i++) m.push(m.make_lookup(lines[set][i], m.below(16)));
++    wait_quiet(6000, "every way after an invalidation");
++  endtask
++
++  // Both ports in reset, with updates to missing lines of each that owe their fills, their miss entries taken
++  // alternately by the two ports from lead on. Port first is released while the other stays low for
++  // RESEND_BESIDE_HOLD more rclk cycles, and its fills must be sent again meanwhile, since their rule names only
++  // credits, buffers, fixed-latency fills and installs
++  task automatic resends_beside_reset(input int first, input int lead);
++    longint keys [$];
++    longint rise;
++    int p;
++
++    wait_quiet(1000, "before resends beside a reset");
++    fork
++      port_reset_pin(first, 3 * RESET_CYCLES);
++      port_reset_pin(1 - first, 3 * RESET_CYCLES + RESEND_BESIDE_HOLD);
++      begin
++        while (!m.port_low[0] || !m.port_low[1] || m.cycle <= m.port_fall_cycle[0] + PORT_DROP_WINDOW + 1 ||
++               m.cycle <= m.port_fall_cycle[1] + PORT_DROP_WINDOW + 1) @(core_tick);
++        for (int n = 0; n < WT_QUEUE_DEPTH - 1; n++) begin
++          p = (n + lead) % 2;
++          keys.push_back(m.fresh_key(1'(p)));
++          m.push(m.make_update(keys[n], m.below(16)));
++        end
++        wait_requests(100, "updates with both ports in reset");
++        if (m.owed_fills(1'(first)) == 0) m.fail("bench: no fill owed by the port released first");
++
++        while (m.port_low[first]) @(core_tick);
++        rise = m.cycle;
++        while (m.owed_fills(1'(first)) > 0 && m.cycle < rise + RESEND_BESIDE_LIMIT) @(core_tick);
++        if (m.owed_fills(1'(first)) > 0)
++          m.fail($sformatf("port %s still owes %0d fills %0d edges after its reset pin rose, while port %s is in reset",
++                           m.port_name(1'(first)), m.owed_fills(1'(first)), RESEND_BESIDE_LIMIT,
++                           m.port_name(1'(1 - first))));
++        if (!m.port_low[1 - first]) m.fail("bench: the other port left reset before the resends were checked");
++      end
++    join
++
++    foreach (keys[i]) m.push(m.make_lookup(keys[i], m.below(16)));
++    m.push(m.make_status(1'(first)));
++    wait_quiet(1500, "lines after resends beside a reset");
++  endtask
++
++  task automatic run_resends_beside_reset();
++    m.run_limit = m.cycle + RUN_LIMIT;
++    fresh_start(1, 16);
++    resends_beside_reset(0, 0);
++    resends_beside_reset(1, 0);
++    resends_beside_reset(0, 1);
++    resends_beside_reset(1, 1);
++  endtask
++
    initial begin
      m = new;
      if (!$value$plusargs("period_ns=%f", m.period_ns)) m.period_ns = 1.0;
-@@ -4226,6 +4386,8 @@
+@@ -4206,12 +4568,33 @@
+         part = {part, string'(m.test_name[i])};
+       end
+     end
++
++    // Parts listed by +also run after those of +test, each from a random state of its own. The generator is
++    // seeded from the +test list, so a part added there would change the traffic of every part before it.
++    later_parts.delete();
++    if ($value$plusargs("also=%s", later_list)) begin
++      part = "";
++      for (int i = 0; i <= later_list.len(); i++) begin
++        if (i == later_list.len() || later_list[i] == ",") begin
++          later_parts.push_back(part);
++          part = "";
++        end else begin
++          part = {part, string'(later_list[i])};
++        end
++      end
++    end
++
+     foreach (parts[i]) run_part(parts[i]);
++    foreach (later_parts[i]) begin
++      m.rng_state = m.mix64(m.name_hash(later_parts[i]) ^ 64'(m.seed));
++      run_part(later_parts[i]);
++    end
+     finish_run();
+   end
+ 
+   task automatic run_part(input string name);
+-    if (name == "core_reset" && parts.size() > 1) m.fail("bench: the core_reset run starts without a reset and runs alone");
++    if (name == "core_reset" && parts.size() + later_parts.size() > 1)
++      m.fail("bench: the core_reset run starts without a reset and runs alone");
+     case (name)
+       "workload": run_workload();
+       "random": run_random();
+@@ -4226,6 +4609,13 @@
        "stream_burst": run_stream_burst();
        "model_cases": run_model_cases();
        "one_port": run_one_port();
 +      "traffic_resets": run_traffic_resets();
 +      "wt_saturation": run_wt_saturation();
++      "pool_readers": run_pool_readers();
++      "upper_entries": run_upper_entries();
++      "mismatch_counts": run_mismatch_counts();
++      "set_invalidation": run_set_invalidation();
++      "resends_beside_reset": run_resends_beside_reset();
        default: m.fail($sformatf("unknown test %s", name));
      endcase
    endtask

@@ -21,54 +21,56 @@ Release 1.3 went in as a functional ECO on release 1.2's routed layout (run reco
 release 1.2's layout from `rtl/` and the flow, holds it to run route-10, and applies the ECO, whose RTL, model
 and testbench changes are patches in `eco/traffic` (specification, section Release 1.3: traffic counters).
 The pins, the outline, every placed cell and the clock tree of release 1.2 stay, 336 cells are added and 64
-removed. SIGNOFF_SENTENCE
+removed. The whole sign-off run of its candidate, commit b6d7b82 (`make signoff` on a clean checkout, run
+signoff-8), ended `SIGNOFF PASS chiffchaff_traffic: 30 passed; not applicable: antenna, levels, faults, record`,
+with every goal met and nothing pending.
 Open items that no sign-off check judges are listed at the end.
 
 ## Targets and results
 
-Figures name the commit of the layout they were measured on and the run record in `runs/`. Route-10 is the
-layout of commit cb562a0, the candidate for release 1.2, and signoff-7 is its whole sign-off run from a clean
-checkout. The column Release 1.1 gives the figure of release 1.1 (route-9 and signoff-6 on ea91c91, at
-1000 ps) where it changed.
+Figures name the commit and the run record in `runs/`. Eco-1 is the ECO's layout, built from commit 0788306 and
+again, identical, by signoff-8, the whole sign-off run of the release 1.3 candidate b6d7b82 from a clean checkout.
+The column Release 1.2 gives the figure of release 1.2 (route-10 and signoff-7 on cb562a0) where it changed.
 
-| Target (specification) | Limit | Measured, release 1.2 | Release 1.1 | Commit, run |
+| Target (specification) | Limit | Measured, release 1.3 | Release 1.2 | Commit, run |
 |---|---|---|---|---|
-| Period of core_clk, rclk_a and rclk_b, func | at most 1000 ps; 909 ps for DDR5-8800 | 909 ps (constraints and `design.json`; sign-off `sdc` target) | 1000 ps | cb562a0, signoff-7 |
-| Setup, func, SS with 5% OCV and 30 ps uncertainty | 0 | +25.4 ps sign-off; +19.2 ps own extraction | +65.6; +50.2 ps | cb562a0, signoff-7, route-10 |
-| Hold, func, FF with 8 ps uncertainty | 0 | +12.8 ps sign-off; +13.0 ps own extraction | +11.2; +12.1 ps | cb562a0, signoff-7, route-10 |
-| Shift mode at 10 ns, SS / FF | 0 | +154.2 / +12.8 ps sign-off; +143.0 / +13.0 ps own extraction | +114.7 / +11.2; +105.8 / +12.1 ps | cb562a0, signoff-7, route-10 |
-| The same layout at 1000 ps (DDR5-8000), func and shift | reported | func +110.2 / +13.0 ps, shift +143.0 / +13.0 ps, SS setup / FF hold (`make timing-8000`) | - | cb562a0, route-10 |
-| Port budgets (requests 450 in, write-data 550 in and 400 out, scheduler 500 out, decoder 400 out, read-port window) | the specification's picoseconds | unchanged, so 429, 329, 479, 379 and 479 ps are left inside the block; sdc, constrained and slack pass | 91 ps more each | cb562a0, signoff-7 |
-| Crossing and reset bounds | one core period in func, at most 1000 ps in shift | 909 ps in func, 1000 ps in shift, each from its mode's own variable | 1000 ps in both, one number | cb562a0, signoff-7 |
-| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 41.5 ps, 234.1 ps (`make clock-check`) | 45.6, 246.1 ps | cb562a0, route-10 |
-| rclk_a, rclk_b insertion at SS | 150 ps | 115.6 / 114.8 ps (maximum, midway between early and late) | 114.2 / 120.4 ps | cb562a0, route-10 |
-| Capture data-minus-clock spread per port | 40 ps at every corner | A 18.7, B 22.4 ps at SS; 10.3, 8.7 ps at FF | 21.7, 22.6; 9.4, 8.5 ps | cb562a0, route-10 |
-| Port-register skew (sign-off `clocks`) | 5% of the period, 45.5 ps | 23.5 ps at SS, the miss queue's fill address at the north-east pins (cause in signoff-7) | 27.9 ps against 50 | cb562a0, signoff-7 |
-| Static IR drop per rail | 2% | VDD 1.53%, VSS 1.51% of 0.70 V at TT (10.7 and 10.6 mV) (sign-off `ir`) | 1.38%, 1.40% | cb562a0, signoff-7 |
-| Power on the workload run | reported, with the cells' and macros' shares | 179.8 mW at TT and 1.1 GHz: macros 153.1 mW (their Liberty plus the specification's 2.5 and 1 mW each), cells 26.7 mW (sign-off `power`) | 167.0 mW, cells 23.5 mW | cb562a0, signoff-7 |
-| Constraints, exceptions, clock slew | as specified | sdc, exceptions, constrained and clocks pass; clock slew 34.3 ps at TT | slew 34.2 ps | cb562a0, signoff-7 |
-| DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows; LVS traces metal only, ASAP7 has no deck) | unchanged | cb562a0, signoff-7 |
-| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | unchanged | cb562a0, route-10 |
-| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | 53.4% placed (54.8% routed, not judged), core 198.5 x 158.8 um | 53.2%, 198.1 x 158.5 um | cb562a0, route-10 |
-| Die area | at most 34,400 um2 | 33,033 um2, 202.6 x 163.1 um | 32,916 um2, 202.2 x 162.8 um | cb562a0, route-10, signoff-7 |
-| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final`) | unchanged | cb562a0, route-10 |
-| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,070 flops each (`make scan-shift`) | unchanged | cb562a0, route-10 |
-| No control output unknown after reset, four-state | none | none, final and synthesized netlists (`make reset-x`) | unchanged | cb562a0, route-10 |
-| SLVT share | at most 25% | 4.5% of 67,022 cells | 5.2% of 65,339 | cb562a0, route-10 |
-| func timing model's hold at FF, without port drivers | at least release 1.0's +11.8 ps | +13.0 ps (`make views`; the write-data entry set the +2.1 ps of release 1.1) | +2.1 ps | cb562a0, route-10 |
-| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | unchanged | cb562a0, signoff-7 |
-| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | unchanged | cb562a0, signoff-7 |
-| Streaming misses per kcycle at 50 cycles, as the subchannels take reads (`+test=stream_miss`) | at least 900 | 915 (822 at 60 cycles, 529 at 100) | unchanged | cb562a0, signoff-7 |
-| The same at 55 cycles, this grade's DRAM latency (`make stream-rate`) | measured | 875, 61.6 GB/s: the 32-entry check queues bind (open item) | 915 at 50 cycles, 58.6 GB/s at 1.0 GHz | 3b819f2, rate-2 |
-| The same lookups in bursts of sixteen per port (`+test=stream_burst`) | recorded | 730 at 50 cycles, 678 at 55: the 32-entry check queues bind | unchanged | cb562a0, signoff-7, rate-2 |
-| Decoder lines per kcycle (workload) | at least 1000 | 1000 | unchanged | cb562a0, signoff-7 |
-| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | unchanged | cb562a0, signoff-7 |
-| Coverage, lines and branches | 90% | 100% of 993 lines, 100% of 423 branches | 100%, 100% | cb562a0, signoff-7 |
-| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 30 of 30, 20 of 20 | unchanged | cb562a0, signoff-7 |
-| Final netlist equal to the RTL | proof | equiv and rtl pass (262 of 63,081 points rest on random cycles) | 260 of 63,081 | cb562a0, signoff-7 |
-| Cells at synthesis (`make synth`) | at most 54,000 | 52,912 (sign-off's count 52,892), 67,022 routed with scan, tree and hold cells | 52,533 (52,513), 65,339 routed | cb562a0, signoff-7, route-10 |
-| Standard-cell area at synthesis, macros aside | reported | 9,608 um2 (14,312 with the 20 macros) | 9,573 um2 (14,277) | cb562a0, route-10 |
-| Placed area with macros | about 17,480 um2, which the locked die allows at 53% | 16,829 um2 | 16,709 um2 | cb562a0, route-10 |
+| Period of core_clk, rclk_a and rclk_b, func | at most 1000 ps; 909 ps for DDR5-8800 | 909 ps (sign-off `sdc` target) | unchanged | b6d7b82, signoff-8 |
+| Setup, func, SS with 5% OCV and 30 ps uncertainty | 0 | +25.4 ps sign-off, release 1.2's path; +19.2 ps own extraction | unchanged | b6d7b82, signoff-8, eco-1 |
+| Hold, func, FF with 8 ps uncertainty | 0 | +12.3 ps sign-off and own extraction, a new scan link | +12.8; +13.0 ps | b6d7b82, signoff-8, eco-1 |
+| Shift mode at 10 ns, SS / FF | 0 | +153.8 / +12.3 ps sign-off; +141.8 / +12.3 ps own extraction | +154.2 / +12.8; +143.0 / +13.0 ps | b6d7b82, signoff-8, eco-1 |
+| The same layout at 1000 ps (DDR5-8000), func and shift | reported | func +110.2 / +12.3 ps, shift +141.8 / +12.3 ps, SS setup / FF hold (`make timing-8000`) | +110.2 / +13.0, +143.0 / +13.0 ps | b6d7b82, signoff-8 |
+| Port budgets (requests 450 in, write-data 550 in and 400 out, scheduler 500 out, decoder 400 out, read-port window) | the specification's picoseconds | unchanged, so 429, 329, 479, 379 and 479 ps are left inside the block; sdc, constrained and slack pass | unchanged | b6d7b82, signoff-8 |
+| Crossing and reset bounds | one core period in func, at most 1000 ps in shift | 909 ps in func, 1000 ps in shift | unchanged | b6d7b82, signoff-8 |
+| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 43.6 ps, 236.5 ps (`make clock-check`) | 41.5, 234.1 ps | b6d7b82, signoff-8 |
+| rclk_a, rclk_b insertion at SS | 150 ps | 115.6 / 114.9 ps | 115.6 / 114.8 ps | b6d7b82, signoff-8 |
+| Capture data-minus-clock spread per port | 40 ps at every corner | A 18.7, B 22.4 ps at SS; 10.2, 8.7 ps at FF | 18.7, 22.4; 10.3, 8.7 ps | b6d7b82, signoff-8 |
+| Port-register skew (sign-off `clocks`) | 5% of the period, 45.5 ps | 23.1 ps at SS, the miss queue's fill address at the north-east pins | 23.5 ps | b6d7b82, signoff-8 |
+| Clock slew (sign-off `clocks`) | 60 ps | 50.0 ps at TT, at a counter flop hung on a leaf 31 um away (signoff-8) | 34.3 ps | b6d7b82, signoff-8 |
+| Static IR drop per rail | 2% | VDD 1.53%, VSS 1.51% of 0.70 V at TT (10.7 and 10.6 mV) | unchanged | b6d7b82, signoff-8 |
+| Power on the workload run | reported, with the cells' and macros' shares | 180.0 mW at TT and 1.1 GHz: macros 153.1 mW, cells 26.9 mW (sign-off `power`) | 179.8 mW, cells 26.7 mW | b6d7b82, signoff-8 |
+| Constraints, exceptions | as specified | sdc, exceptions, constrained and clocks pass | unchanged | b6d7b82, signoff-8 |
+| DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows a run, five draws; LVS traces metal only, ASAP7 has no deck) | one draw | b6d7b82, signoff-8 |
+| ECO against release 1.2's layout (sign-off `frozen`: pins, pin order, outline, placement, clock tree) | only the change's cells | pass: cells_added 336, cells_removed 64 (and 1,338 fill cells), cells_resized 0, cells_moved 0, nets_rerouted 779 (476 whose pins changed) | - | b6d7b82, signoff-8, eco-1 |
+| Die and pins | release 1.2's | 33,033 um2, 202.6 x 163.1 um; the LEF equals release 1.2's | unchanged | b6d7b82, signoff-8 |
+| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | release 1.2's placement, 53.4%; routed 54.9% (not judged), core 198.5 x 158.8 um | routed 54.8% | b6d7b82, eco-1 |
+| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | unchanged | b6d7b82, eco-1 |
+| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final` on the ECO) | unchanged | b6d7b82, signoff-8 |
+| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,084 flops each (`make scan-shift` on the ECO's netlist and chains) | 665 to 1,070 | b6d7b82, signoff-8 |
+| No control output unknown after reset, four-state | none | none, final and synthesized netlists of the patched copy (`make reset-x`) | unchanged | b6d7b82, signoff-8 |
+| SLVT share | at most 25% | 4.6% of 67,294 cells | 4.5% of 67,022 | b6d7b82, eco-1 |
+| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | unchanged | b6d7b82, signoff-8 |
+| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | unchanged | b6d7b82, signoff-8 |
+| Streaming misses per kcycle at 50 cycles, as the subchannels take reads (`+test=stream_miss`) | at least 900 | 915 (822 at 60 cycles, 529 at 100) | unchanged | b6d7b82, signoff-8 |
+| The same at 55 cycles, this grade's DRAM latency (`make traffic-stream-rate`) | measured | 875, 61.6 GB/s: the 32-entry check queues bind (open item) | unchanged | 762d6a9 |
+| The same lookups in bursts of sixteen per port (`+test=stream_burst`) | recorded | 730 at 50 cycles, 678 at 55 | unchanged | b6d7b82, signoff-8 |
+| Decoder lines per kcycle (workload) | at least 1000 | 1000 | unchanged | b6d7b82, signoff-8 |
+| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | unchanged | b6d7b82, signoff-8 |
+| Coverage, lines and branches | 90% | 100%, 100% | unchanged | b6d7b82, signoff-8 |
+| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 30 of 30, 20 of 20; a second draw (`--seed 2`) 28 of 30, 19 of 20 with the tests that its survivors asked for | one draw | b6d7b82, signoff-8, bench-5 |
+| Final netlist equal to the RTL | proof | equiv and rtl pass (261 of 63,177 points rest on random cycles); eqcheck proves the routed netlist equal to the patched RTL (`make traffic-equiv`) | 262 of 63,081, placed netlist proved | b6d7b82, signoff-8, eco-1 |
+| Cells at synthesis of the patched copy (`make traffic-synth`) | at most 54,000 | 52,722 (sign-off's count 52,702), 67,294 routed with scan, tree and hold cells | 52,912, 67,022 | b6d7b82, signoff-8, eco-1 |
+| Standard-cell area at synthesis, macros aside | reported | 9,461 um2 (14,306 with the 20 macros) | 9,608 um2 | b6d7b82, eco-1 |
+| Routed cell area with macros | reported | 17,284 um2 | 17,254 um2 | b6d7b82, eco-1 |
 
 ## Layout of the repository
 
@@ -144,22 +146,32 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 - At the DDR5-8800 grade the DRAM's read latency of 50 ns is 55 core cycles, where the paced streaming-miss run
   reaches 875 requests per kcycle (61.6 GB/s), under the 900 that the goal states at 50 cycles (915 there).
   The check queues, which the requirements fix at 32 entries a port, are full in 42 of the 125 cycles in which
-  `req_ready` is low (run record rate-2). They are not enlarged.
+  `req_ready` is low (run record rate-2). They are not enlarged. Release 1.3 measures the same.
 - The burst form of the streaming-miss run (`+test=stream_burst`, each check line's sixteen lookups offered
   to its port in sixteen cycles, twice the rate at which a subchannel takes reads) is accepted at 730 requests
   per kcycle at 50 cycles of read latency and 678 at 55. A port then holds about 34 lookups on average, and the
   specification's check queues have 32 entries. About 40 entries a port would be needed to reach 941 in that
   form (run record rate-1). No scheduler issues it, so it is recorded without a bound.
+- The fill counter of the status reply is checked at every reply, but it is never taken to its clamp at the
+  pins: that takes about 900,000 cycles of installs, past the testbench's run time. Its saturation rests on the
+  saturating function that the drop counter's test and the write-through counter's test drive to the clamp.
+- The ECO hung the counter flops on existing leaves of the clock tree, and once the nearest leaf was as full as
+  the fullest one, the rest went to leaves up to 52 um away. Their clock slew is 50.0 ps at TT, against 34.3 ps
+  in release 1.2 and a limit of 60 (signoff-8).
+- The ECO's handling of DRT-1231 (routing again with the wires of the named pins' nets destroyed) has not run,
+  because routing finished at the first attempt. Its reading of the router's message is untried.
 - The planned size of about 49,000 cells became about 60,000 with the pool (61,954 at synthesis in release
-  1.0). Release 1.1 brought it to 52,533 (run record area-2), and release 1.2's timing changes to 52,912. The
-  rest over the plan is the pool's 4,096 flops and its install read.
+  1.0). Release 1.1 brought it to 52,533 (run record area-2), release 1.2's timing changes to 52,912, and
+  release 1.3's patched copy synthesizes to 52,722. The rest over the plan is the pool's 4,096 flops and its
+  install read.
 - The worst setup path at SS keeps 25.4 ps of the 909-ps period by sign-off (19.2 ps in the flow), from the fill
   unit's line register to its line address; the next class runs from the fill unit's buffer states through the
-  buffer count into the resend grant (run record route-10).
-- The mutant that survived on the RTL of 514bb5a (`csc_req_in.sv`, the late entry release inverted in the entry
-  check) is no longer drawn, because that expression changed with the Q0 release. It acts only when no miss
-  entry is left, and at most 15 of 16 can be reserved, so no test catches it.
-- CI takes about 29 minutes, over the 20 aimed at: sign-off's early check traces each functional port
+  buffer count into the resend grant (run record route-10). The ECO does not touch it.
+- Of the second draw of mutants (run record bench-5), three stay uncaught: two can never act, since a request
+  is never accepted with no credit or entry left, and one (entry 13's clock gate on the inverted clock) changes
+  nothing at the pins. The same run found two faults of the locked testbench's checker outside the design
+  file's runs (`+test=queues +seed=3`, `+test=queues,config`), which are not fixed.
+- CI takes about 27 minutes, over the 20 aimed at: sign-off's early check traces each functional port
   of the `shift` mode alone, because the shift constraints bound those ports with `set_max_delay`, and the
   specification gives them no budget in that mode. Dropping the bounds leaves 2,988 ports unconstrained, which
   the early check fails.
@@ -167,11 +179,15 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
   the specification's macro power to it. The drop is computed with the whole length of every M9 pin as a
   source, as a top whose M9 straps continue over the block feeds it, and judged against the TT supply of 0.70 V
   at which the power is computed; the specification states the limit as 12.6 mV at 0.63 V (10.7 mV, 1.70% of
-  0.63 V, on route-10).
-- The DRC deck ran on a sample of the die's windows, and ASAP7 has no LVS deck (the trace covers metal and vias
-  to the cells' pins); the macros are black boxes in both.
-- 262 of the 63,081 compare points of sign-off's equivalence to the RTL rest on random simulation (64 runs of
-  20,000 cycles, no difference), not on a proof.
+  0.63 V, on the ECO's layout).
+- The DRC deck runs on 72 of the die's 357 windows a run. Release 1.3's layout was judged with five draws (the
+  default seed in signoff-8 and seeds 2 to 5), all clean, but the reports do not name the windows, so which
+  windows were judged, and whether every one was, is not known. ASAP7 has no LVS deck (the trace covers metal
+  and vias to the cells' pins); the macros are black boxes in both.
+- 261 of the 63,177 compare points of sign-off's equivalence to the RTL rest on random simulation (64 runs of
+  20,000 cycles, no difference). eqcheck proves the ECO's routed netlist equal to the patched RTL at every
+  output and macro input, with the registers free, which covers what those registers do at the block's edge but
+  not each register alone.
 - The `func` timing models carry clock-to-`scan_out` arcs, because the model writer drops exceptions to
   ports; the top must false-path `scan_out` in `func`.
 - Eight RTL modules repeat the same few lines that hold their assertions off until a reset from the pin has
