@@ -571,9 +571,11 @@ by reading the job before it began, and each was checked against the requirement
    * - D3
      - Sign-off's ``drc`` judges 72 of the die's 357 windows a run, and one draw of mutants judges the bench.
      - moderate
-     - Sign-off ``drc`` ran again with other seeds and ``mutants`` with another draw on the patched RTL. The
-       reports do not name the windows, so the seeds run are recorded.
-     - Run record signoff-8
+     - Sign-off ``drc`` ran again on release 1.3's layout with seeds 2 to 5, each judging 72 windows, all clean.
+       The reports do not name the windows, so the seeds are recorded and whether every window was judged is
+       not known. ``mutants`` with seed 2 caught 24 of 30, and five new tests took it to 28 of 30; the two left
+       cannot act and one changes nothing at the pins.
+     - Run records signoff-8 and bench-5
    * - D4
      - A first draft changed ``rtl/`` and ``tb/`` in place, which the requirements' ECO rule forbids, and which
        would fail CI's equivalence of the base and the bench's lock.

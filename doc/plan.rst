@@ -819,5 +819,8 @@ Open points
 * At the DDR5-8800 grade the paced streaming-miss run reaches 875 requests per kcycle at the 55 cycles of DRAM
   latency that its 50 ns take at 1.1 GHz (section Rate and sizes). The check queues bind there, and they keep
   the 32 entries that the block's requirements give them.
+* The fill-request counter of the status reply is never taken to its clamp in the testbench, which would take
+  about 900,000 cycles of installs. It shares the saturating function whose clamp the drop and write-through
+  counters reach.
 * Every figure that rests on the macros' typical-only Liberty (the update loop, the broadcast, macro setup and
   clock-to-output) is an estimate until sign-off at SS with an abstract of the macros.
