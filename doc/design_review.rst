@@ -563,7 +563,7 @@ by reading the job before it began, and each was checked against the requirement
      - Sign-off's ``rtl`` check leaves 262 of 63,081 compare points (the miss queue's ``entries_freed`` and more)
        to random simulation, and ``make equiv`` proves only the placed netlist.
      - moderate
-     - ``make traffic-equiv`` proves the ECO's routed netlist equal to the patched RTL with eqcheck. The proof
+     - ``make traffic-equiv`` proves the ECO's routed netlist equal to the patched RTL with the equivalence checker. The proof
        covers every output and macro input of the block with the registers free, so the behaviour of the
        registers that ``rtl`` leaves to simulation is proved through what they drive, though not register by
        register.

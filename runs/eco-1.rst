@@ -29,7 +29,7 @@ moved 188 start cells beside the new ones. From trial 2 on, the repair works on 
 may rebuild the new cones' logic (21 cells of the final ECO are such rebuilt gates), and every start cell is
 locked and marked dont_touch during the repair, so no start cell moves or changes size.
 
-Trial 2 closed timing but eqcheck found it not equivalent to the patched RTL. The script had taken as leaves
+Trial 2 closed timing but the equivalence checker found it not equivalent to the patched RTL. The script had taken as leaves
 the buffers that drive any chain flop's clock, and five of them lie below the decoder register's clock gate, so
 the counters would only count when a line is loaded. The comparison in ``scripts/eco_cones.py`` had compared
 data inputs only. It now compares each register's clock too, and on trial 2's netlist it flagged all 32
@@ -76,6 +76,6 @@ fill cell removed, the clock leaves that took new sinks and every net routed aga
 the floorplan and scan targets, clock figures, timing at 1000 ps, views and their check) passes, and the LEF
 equals release 1.2's.
 
-``make traffic-equiv`` proves the routed netlist equal to the patched RTL with eqcheck, and sign-off's ``equiv``
+``make traffic-equiv`` proves the routed netlist equal to the patched RTL with the equivalence checker, and sign-off's ``equiv``
 proves it equal to the patched synthesis. The comparison of the ECO's netlist with the patched synthesis finds
 no register or output that differs.

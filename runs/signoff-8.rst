@@ -50,7 +50,7 @@ check passes with 43.6 ps of skew.
 Sign-off counts 779 nets routed again, against the 476 whose pins the ECO changed: the router also moved wires of
 neighbouring nets to make room (the changes table in ``eco-1-changes.tsv`` lists the 476). The cell area grew by
 31 um2. ``rtl`` leaves 261 of 63,177 compare points to 20,000 random cycles (the miss queue's ``entries_freed``
-and others, as in release 1.2); eqcheck proves the same netlist equal to the patched RTL at every output and macro
+and others, as in release 1.2); the equivalence checker proves the same netlist equal to the patched RTL at every output and macro
 input (``make traffic-equiv``, run record eco-1).
 
 The DRC windows of this run were drawn by the default seed. ``signoff run signoff/chiffchaff_traffic.toml --only
