@@ -68,6 +68,9 @@ eco-1       0788306   ECO, final (GDS)  func       0 (+19)   0         +12.3 FF 
 eco-1       0788306   ECO, final (GDS)  shift      0 (+142)  0         +12.3 FF  -         0      -
 signoff-8   b6d7b82   sign-off (PASS)   func       0 (+25)   0         +12.3 FF  -         0      12,282
 signoff-8   b6d7b82   sign-off (PASS)   shift      0 (+154)  0         +12.3 FF  -         0      12,282
+bench-5     4b1b52c   bench, mutants    -          -         -         -         -         -      -
+release-4   4b1b52c   release (PASS)    func       0 (+25)   0         +12.3 FF  -         0      12,282
+release-4   4b1b52c   release (PASS)    shift      0 (+154)  0         +12.3 FF  -         0      12,282
 ==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
 
 The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.
@@ -75,5 +78,5 @@ The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of
 Records: synth-1, place-1, bench-1, place-2, route-1, route-2, bench-2, signoff-1, route-3, signoff-2, rate-1,
 route-4, route-5, signoff-3, outline-1, audit-1, bench-3, route-7, signoff-4, bench-4, route-8, signoff-5,
 release-1, area-1, area-2, route-9, signoff-6, release-2, speed-1, rate-2, speed-2, route-10, signoff-7, release-3,
-eco-1, signoff-8 (one file each in this folder). ``signoff.csv`` holds the figures that signoff-7 recorded for
+eco-1, signoff-8, bench-5, release-4 (one file each in this folder). ``signoff.csv`` holds the figures that signoff-7 recorded for
 ``chiffchaff`` and those that signoff-8 recorded for ``chiffchaff_traffic``.

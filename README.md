@@ -23,8 +23,8 @@ and testbench changes are patches in `eco/traffic` (specification, section Relea
 The pins, the outline, every placed cell and the clock tree of release 1.2 stay, 336 cells are added and 64
 removed. The whole sign-off run of its candidate, commit b6d7b82 (`make signoff` on a clean checkout, run
 signoff-8), ended `SIGNOFF PASS chiffchaff_traffic: 30 passed; not applicable: antenna, levels, faults, record`,
-with every goal met and nothing pending.
-Open items that no sign-off check judges are listed at the end.
+with every goal met and nothing pending, and the release run on commit 4b1b52c ended `SIGNOFF PASS` as well, so
+Release 1.3 is 4b1b52c (see Release). Open items that no sign-off check judges are listed at the end.
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ The column Release 1.2 gives the figure of release 1.2 (route-10 and signoff-7 o
 | Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | unchanged | b6d7b82, signoff-8 |
 | Coverage, lines and branches | 90% | 100%, 100% | unchanged | b6d7b82, signoff-8 |
 | Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 30 of 30, 20 of 20; a second draw (`--seed 2`) 28 of 30, 19 of 20 with the tests that its survivors asked for | one draw | b6d7b82, signoff-8, bench-5 |
-| Final netlist equal to the RTL | proof | equiv and rtl pass (261 of 63,177 points rest on random cycles); eqcheck proves the routed netlist equal to the patched RTL (`make traffic-equiv`) | 262 of 63,081, placed netlist proved | b6d7b82, signoff-8, eco-1 |
+| Final netlist equal to the RTL | proof | equiv and rtl pass (261 of 63,177 points rest on random cycles); the equivalence checker proves the routed netlist equal to the patched RTL (`make traffic-equiv`) | 262 of 63,081, placed netlist proved | b6d7b82, signoff-8, eco-1 |
 | Cells at synthesis of the patched copy (`make traffic-synth`) | at most 54,000 | 52,722 (sign-off's count 52,702), 67,294 routed with scan, tree and hold cells | 52,912, 67,022 | b6d7b82, signoff-8, eco-1 |
 | Standard-cell area at synthesis, macros aside | reported | 9,461 um2 (14,306 with the 20 macros) | 9,608 um2 | b6d7b82, eco-1 |
 | Routed cell area with macros | reported | 17,284 um2 | 17,254 um2 | b6d7b82, eco-1 |
@@ -125,6 +125,7 @@ verdict SIGNOFF PASS counts as signed off. `make model` also needs Rumur.
     make traffic-bench    # sign-off's lock, design and bench checks of the patched sources
     make traffic-stream-rate  # streaming-miss rates of the patched sources
     make traffic-picture  # the README's picture, with the ECO's cells ringed
+    make traffic-figures  # make figures on the ECO's layout (TRAFFIC_SIGNOFF_RUN names its sign-off run)
     make signoff      # release 1.3 from a clean checkout: base-check, the ECO, its checks and the whole
                       # sign-off run of chiffchaff_traffic, which writes its figures to runs/signoff.csv
     make base-signoff # release 1.2 alone: its layout, checks, views and sign-off run of chiffchaff
@@ -135,7 +136,7 @@ bench, sign-off's lock, design, bench, coverage and mutant checks, and the patch
 sign-off's lock, design and bench checks of `signoff/chiffchaff_traffic.toml`; and synthesis to detailed placement with
 its timing and congestion checks, the placement check script, equivalence of the placed netlist, and sign-off's
 early check of the placed DEF. The routed steps run in `make signoff`. A clean-checkout trial of `.ci/run` with an empty HOME
-passed in 29 minutes at commit 8b7174b, while the release run release-3 shared the machine. The early check sets
+passed in 29 minutes at commit 4b1b52c, while the release run release-4 shared the machine. The early check sets
 that time: its exception audit is most of it (see the open items).
 
 A trial layout in another folder is built with `make layout BUILD=build/NAME` and judged with
@@ -171,7 +172,7 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
   is never accepted with no credit or entry left, and one (entry 13's clock gate on the inverted clock) changes
   nothing at the pins. The same run found two faults of the locked testbench's checker outside the design
   file's runs (`+test=queues +seed=3`, `+test=queues,config`), which are not fixed.
-- CI takes about 27 minutes, over the 20 aimed at: sign-off's early check traces each functional port
+- CI takes about 29 minutes, over the 20 aimed at: sign-off's early check traces each functional port
   of the `shift` mode alone, because the shift constraints bound those ports with `set_max_delay`, and the
   specification gives them no budget in that mode. Dropping the bounds leaves 2,988 ports unconstrained, which
   the early check fails.
@@ -185,7 +186,7 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
   windows were judged, and whether every one was, is not known. ASAP7 has no LVS deck (the trace covers metal
   and vias to the cells' pins); the macros are black boxes in both.
 - 261 of the 63,177 compare points of sign-off's equivalence to the RTL rest on random simulation (64 runs of
-  20,000 cycles, no difference). eqcheck proves the ECO's routed netlist equal to the patched RTL at every
+  20,000 cycles, no difference). The equivalence checker proves the ECO's routed netlist equal to the patched RTL at every
   output and macro input, with the registers free, which covers what those registers do at the block's edge but
   not each register alone.
 - The `func` timing models carry clock-to-`scan_out` arcs, because the model writer drops exceptions to
@@ -195,6 +196,23 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
   left as written.
 
 ## Release
+
+Release 1.3 is commit 4b1b52c, the traffic counters as a functional ECO on release 1.2. Its candidate, commit
+b6d7b82, passed `make signoff` on a clean checkout with an empty build folder (`SIGNOFF PASS chiffchaff_traffic:
+30 passed`, run record signoff-8, excerpt `runs/signoff-8-excerpt.txt`). 4b1b52c adds the recorded figures, the
+testbench tests of run record bench-5 and documents; the layout's inputs are the candidate's (run record
+release-4 lists what changed). The release run (`signoff run signoff/chiffchaff_traffic.toml --release`) judged
+4b1b52c in the candidate's build folder and ended `SIGNOFF PASS chiffchaff_traffic: 31 passed; not applicable:
+antenna, levels, faults`, with every recorded figure equal and every goal met (run record release-4, excerpt
+`runs/release-4-excerpt.txt`).
+
+Since release 1.2, the status reply carries the fill requests and write-throughs sent, as a functional ECO on
+release 1.2's routed layout (run records eco-1 and bench-5, specification section Release 1.3: traffic
+counters, review rows D1 to D8). `rtl/`, `tb/`, the constraints, the flow and `signoff/chiffchaff.toml` are
+release 1.2's, and `make base-check` holds the layout that they build to route-10. The RTL, model and testbench
+changes are patches in `eco/traffic`, the ECO is `flow/functional_eco.tcl` with `scripts/eco_cones.py`, its
+sign-off configuration is `signoff/chiffchaff_traffic.toml`, and its hand-off views are in `eco/traffic/views`.
+Release 1.2 stays buildable: `make base-signoff` builds and signs off its layout from the same checkout.
 
 Release 1.2 is commit 8371d28, the DDR5-8800 grade at 909 ps. Its candidate, commit cb562a0, passed `make
 signoff` on a clean checkout with an empty build folder (`SIGNOFF PASS chiffchaff: 29 passed`, run record
