@@ -11,7 +11,7 @@ The block runs at 1.1 GHz, the core clock of DDR5-8800, and every figure below i
 otherwise. These notes describe release 1.3, which adds the traffic counters to the status reply as a functional
 ECO on release 1.2's layout: the pins, the outline, every placed cell and the clock tree stay, and 336 cells were
 added. The figures were printed by ``make traffic-figures`` from the ECO's routed layout (run eco-1, built again
-unchanged by signoff-8 from commit b6d7b82), with power and drop from the sign-off run signoff-8 of the same
+unchanged by signoff-8 from commit 0e2ded4), with power and drop from the sign-off run signoff-8 of the same
 layout, whose workload activity the power figure reuses. The script checks that the run judged the same DEF. The
 hand-off SDC figures come from ``make traffic-checks``.
 

@@ -64,13 +64,13 @@ signoff-7   cb562a0   sign-off (PASS)   func       0 (+25)   0         +12.8 FF 
 signoff-7   cb562a0   sign-off (PASS)   shift      0 (+154)  0         +12.8 FF  -         0      12,251
 release-3   8371d28   release (PASS)    func       0 (+25)   0         +12.8 FF  -         0      12,251
 release-3   8371d28   release (PASS)    shift      0 (+154)  0         +12.8 FF  -         0      12,251
-eco-1       0788306   ECO, final (GDS)  func       0 (+19)   0         +12.3 FF  -         0      -
-eco-1       0788306   ECO, final (GDS)  shift      0 (+142)  0         +12.3 FF  -         0      -
-signoff-8   b6d7b82   sign-off (PASS)   func       0 (+25)   0         +12.3 FF  -         0      12,282
-signoff-8   b6d7b82   sign-off (PASS)   shift      0 (+154)  0         +12.3 FF  -         0      12,282
-bench-5     4b1b52c   bench, mutants    -          -         -         -         -         -      -
-release-4   4b1b52c   release (PASS)    func       0 (+25)   0         +12.3 FF  -         0      12,282
-release-4   4b1b52c   release (PASS)    shift      0 (+154)  0         +12.3 FF  -         0      12,282
+eco-1       d95a7d1   ECO, final (GDS)  func       0 (+19)   0         +12.3 FF  -         0      -
+eco-1       d95a7d1   ECO, final (GDS)  shift      0 (+142)  0         +12.3 FF  -         0      -
+signoff-8   0e2ded4   sign-off (PASS)   func       0 (+25)   0         +12.3 FF  -         0      12,282
+signoff-8   0e2ded4   sign-off (PASS)   shift      0 (+154)  0         +12.3 FF  -         0      12,282
+bench-5     4ae695f   bench, mutants    -          -         -         -         -         -      -
+release-4   4ae695f   release (PASS)    func       0 (+25)   0         +12.3 FF  -         0      12,282
+release-4   4ae695f   release (PASS)    shift      0 (+154)  0         +12.3 FF  -         0      12,282
 ==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
 
 The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.

@@ -1,7 +1,7 @@
 signoff-8: whole sign-off of release 1.3, the traffic ECO, from a clean checkout
 ================================================================================
 
-``make signoff`` on a clean checkout of commit b6d7b82, the candidate for release 1.3, with an empty build
+``make signoff`` on a clean checkout of commit 0e2ded4, the candidate for release 1.3, with an empty build
 folder, rebuilt release 1.2's layout and found it equal to run route-10 (``make base-check``), ran the ECO of run
 record eco-1 (the same DEF, byte for byte, as the trial build), passed the seven own checks of
 ``make traffic-checks`` and ran ``signoff run signoff/chiffchaff_traffic.toml -j 6 --record`` (version 1.6d,
@@ -19,7 +19,7 @@ without comparing them, as ``--record`` does. Short excerpt: ``signoff-8-excerpt
 =====================================  =================  =====================
 Figure                                 signoff-7 (1.2)    signoff-8 (1.3, ECO)
 =====================================  =================  =====================
-Commit                                 cb562a0            b6d7b82
+Commit                                 cb562a0            0e2ded4
 Verdict                                PASS, 29           PASS, 30
 func setup SS / hold FF                +25.4 / +12.8 ps   +25.4 / +12.3 ps
 shift setup SS / hold FF               +154.2 / +12.8 ps  +153.8 / +12.3 ps

@@ -21,56 +21,56 @@ Release 1.3 went in as a functional ECO on release 1.2's routed layout (run reco
 release 1.2's layout from `rtl/` and the flow, holds it to run route-10, and applies the ECO, whose RTL, model
 and testbench changes are patches in `eco/traffic` (specification, section Release 1.3: traffic counters).
 The pins, the outline, every placed cell and the clock tree of release 1.2 stay, 336 cells are added and 64
-removed. The whole sign-off run of its candidate, commit b6d7b82 (`make signoff` on a clean checkout, run
+removed. The whole sign-off run of its candidate, commit 0e2ded4 (`make signoff` on a clean checkout, run
 signoff-8), ended `SIGNOFF PASS chiffchaff_traffic: 30 passed; not applicable: antenna, levels, faults, record`,
-with every goal met and nothing pending, and the release run on commit 4b1b52c ended `SIGNOFF PASS` as well, so
-Release 1.3 is 4b1b52c (see Release). Open items that no sign-off check judges are listed at the end.
+with every goal met and nothing pending, and the release run on commit 4ae695f ended `SIGNOFF PASS` as well, so
+Release 1.3 is 4ae695f (see Release). Open items that no sign-off check judges are listed at the end.
 
 ## Targets and results
 
-Figures name the commit and the run record in `runs/`. Eco-1 is the ECO's layout, built from commit 0788306 and
-again, identical, by signoff-8, the whole sign-off run of the release 1.3 candidate b6d7b82 from a clean checkout.
+Figures name the commit and the run record in `runs/`. Eco-1 is the ECO's layout, built from commit d95a7d1 and
+again, identical, by signoff-8, the whole sign-off run of the release 1.3 candidate 0e2ded4 from a clean checkout.
 The column Release 1.2 gives the figure of release 1.2 (route-10 and signoff-7 on cb562a0) where it changed.
 
 | Target (specification) | Limit | Measured, release 1.3 | Release 1.2 | Commit, run |
 |---|---|---|---|---|
-| Period of core_clk, rclk_a and rclk_b, func | at most 1000 ps; 909 ps for DDR5-8800 | 909 ps (sign-off `sdc` target) | unchanged | b6d7b82, signoff-8 |
-| Setup, func, SS with 5% OCV and 30 ps uncertainty | 0 | +25.4 ps sign-off, release 1.2's path; +19.2 ps own extraction | unchanged | b6d7b82, signoff-8, eco-1 |
-| Hold, func, FF with 8 ps uncertainty | 0 | +12.3 ps sign-off and own extraction, a new scan link | +12.8; +13.0 ps | b6d7b82, signoff-8, eco-1 |
-| Shift mode at 10 ns, SS / FF | 0 | +153.8 / +12.3 ps sign-off; +141.8 / +12.3 ps own extraction | +154.2 / +12.8; +143.0 / +13.0 ps | b6d7b82, signoff-8, eco-1 |
-| The same layout at 1000 ps (DDR5-8000), func and shift | reported | func +110.2 / +12.3 ps, shift +141.8 / +12.3 ps, SS setup / FF hold (`make timing-8000`) | +110.2 / +13.0, +143.0 / +13.0 ps | b6d7b82, signoff-8 |
-| Port budgets (requests 450 in, write-data 550 in and 400 out, scheduler 500 out, decoder 400 out, read-port window) | the specification's picoseconds | unchanged, so 429, 329, 479, 379 and 479 ps are left inside the block; sdc, constrained and slack pass | unchanged | b6d7b82, signoff-8 |
-| Crossing and reset bounds | one core period in func, at most 1000 ps in shift | 909 ps in func, 1000 ps in shift | unchanged | b6d7b82, signoff-8 |
-| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 43.6 ps, 236.5 ps (`make clock-check`) | 41.5, 234.1 ps | b6d7b82, signoff-8 |
-| rclk_a, rclk_b insertion at SS | 150 ps | 115.6 / 114.9 ps | 115.6 / 114.8 ps | b6d7b82, signoff-8 |
-| Capture data-minus-clock spread per port | 40 ps at every corner | A 18.7, B 22.4 ps at SS; 10.2, 8.7 ps at FF | 18.7, 22.4; 10.3, 8.7 ps | b6d7b82, signoff-8 |
-| Port-register skew (sign-off `clocks`) | 5% of the period, 45.5 ps | 23.1 ps at SS, the miss queue's fill address at the north-east pins | 23.5 ps | b6d7b82, signoff-8 |
-| Clock slew (sign-off `clocks`) | 60 ps | 50.0 ps at TT, at a counter flop hung on a leaf 31 um away (signoff-8) | 34.3 ps | b6d7b82, signoff-8 |
-| Static IR drop per rail | 2% | VDD 1.53%, VSS 1.51% of 0.70 V at TT (10.7 and 10.6 mV) | unchanged | b6d7b82, signoff-8 |
-| Power on the workload run | reported, with the cells' and macros' shares | 180.0 mW at TT and 1.1 GHz: macros 153.1 mW, cells 26.9 mW (sign-off `power`) | 179.8 mW, cells 26.7 mW | b6d7b82, signoff-8 |
-| Constraints, exceptions | as specified | sdc, exceptions, constrained and clocks pass | unchanged | b6d7b82, signoff-8 |
-| DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows a run, five draws; LVS traces metal only, ASAP7 has no deck) | one draw | b6d7b82, signoff-8 |
-| ECO against release 1.2's layout (sign-off `frozen`: pins, pin order, outline, placement, clock tree) | only the change's cells | pass: cells_added 336, cells_removed 64 (and 1,338 fill cells), cells_resized 0, cells_moved 0, nets_rerouted 779 (476 whose pins changed) | - | b6d7b82, signoff-8, eco-1 |
-| Die and pins | release 1.2's | 33,033 um2, 202.6 x 163.1 um; the LEF equals release 1.2's | unchanged | b6d7b82, signoff-8 |
-| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | release 1.2's placement, 53.4%; routed 54.9% (not judged), core 198.5 x 158.8 um | routed 54.8% | b6d7b82, eco-1 |
-| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | unchanged | b6d7b82, eco-1 |
-| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final` on the ECO) | unchanged | b6d7b82, signoff-8 |
-| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,084 flops each (`make scan-shift` on the ECO's netlist and chains) | 665 to 1,070 | b6d7b82, signoff-8 |
-| No control output unknown after reset, four-state | none | none, final and synthesized netlists of the patched copy (`make reset-x`) | unchanged | b6d7b82, signoff-8 |
-| SLVT share | at most 25% | 4.6% of 67,294 cells | 4.5% of 67,022 | b6d7b82, eco-1 |
-| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | unchanged | b6d7b82, signoff-8 |
-| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | unchanged | b6d7b82, signoff-8 |
-| Streaming misses per kcycle at 50 cycles, as the subchannels take reads (`+test=stream_miss`) | at least 900 | 915 (822 at 60 cycles, 529 at 100) | unchanged | b6d7b82, signoff-8 |
-| The same at 55 cycles, this grade's DRAM latency (`make traffic-stream-rate`) | measured | 875, 61.6 GB/s: the 32-entry check queues bind (open item) | unchanged | 762d6a9 |
-| The same lookups in bursts of sixteen per port (`+test=stream_burst`) | recorded | 730 at 50 cycles, 678 at 55 | unchanged | b6d7b82, signoff-8 |
-| Decoder lines per kcycle (workload) | at least 1000 | 1000 | unchanged | b6d7b82, signoff-8 |
-| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | unchanged | b6d7b82, signoff-8 |
-| Coverage, lines and branches | 90% | 100%, 100% | unchanged | b6d7b82, signoff-8 |
-| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 30 of 30, 20 of 20; a second draw (`--seed 2`) 28 of 30, 19 of 20 with the tests that its survivors asked for | one draw | b6d7b82, signoff-8, bench-5 |
-| Final netlist equal to the RTL | proof | equiv and rtl pass (261 of 63,177 points rest on random cycles); the equivalence checker proves the routed netlist equal to the patched RTL (`make traffic-equiv`) | 262 of 63,081, placed netlist proved | b6d7b82, signoff-8, eco-1 |
-| Cells at synthesis of the patched copy (`make traffic-synth`) | at most 54,000 | 52,722 (sign-off's count 52,702), 67,294 routed with scan, tree and hold cells | 52,912, 67,022 | b6d7b82, signoff-8, eco-1 |
-| Standard-cell area at synthesis, macros aside | reported | 9,461 um2 (14,306 with the 20 macros) | 9,608 um2 | b6d7b82, eco-1 |
-| Routed cell area with macros | reported | 17,284 um2 | 17,254 um2 | b6d7b82, eco-1 |
+| Period of core_clk, rclk_a and rclk_b, func | at most 1000 ps; 909 ps for DDR5-8800 | 909 ps (sign-off `sdc` target) | unchanged | 0e2ded4, signoff-8 |
+| Setup, func, SS with 5% OCV and 30 ps uncertainty | 0 | +25.4 ps sign-off, release 1.2's path; +19.2 ps own extraction | unchanged | 0e2ded4, signoff-8, eco-1 |
+| Hold, func, FF with 8 ps uncertainty | 0 | +12.3 ps sign-off and own extraction, a new scan link | +12.8; +13.0 ps | 0e2ded4, signoff-8, eco-1 |
+| Shift mode at 10 ns, SS / FF | 0 | +153.8 / +12.3 ps sign-off; +141.8 / +12.3 ps own extraction | +154.2 / +12.8; +143.0 / +13.0 ps | 0e2ded4, signoff-8, eco-1 |
+| The same layout at 1000 ps (DDR5-8000), func and shift | reported | func +110.2 / +12.3 ps, shift +141.8 / +12.3 ps, SS setup / FF hold (`make timing-8000`) | +110.2 / +13.0, +143.0 / +13.0 ps | 0e2ded4, signoff-8 |
+| Port budgets (requests 450 in, write-data 550 in and 400 out, scheduler 500 out, decoder 400 out, read-port window) | the specification's picoseconds | unchanged, so 429, 329, 479, 379 and 479 ps are left inside the block; sdc, constrained and slack pass | unchanged | 0e2ded4, signoff-8 |
+| Crossing and reset bounds | one core period in func, at most 1000 ps in shift | 909 ps in func, 1000 ps in shift | unchanged | 0e2ded4, signoff-8 |
+| core_clk skew and insertion at SS, macros counted | 80 ps, 350 ps | 43.6 ps, 236.5 ps (`make clock-check`) | 41.5, 234.1 ps | 0e2ded4, signoff-8 |
+| rclk_a, rclk_b insertion at SS | 150 ps | 115.6 / 114.9 ps | 115.6 / 114.8 ps | 0e2ded4, signoff-8 |
+| Capture data-minus-clock spread per port | 40 ps at every corner | A 18.7, B 22.4 ps at SS; 10.2, 8.7 ps at FF | 18.7, 22.4; 10.3, 8.7 ps | 0e2ded4, signoff-8 |
+| Port-register skew (sign-off `clocks`) | 5% of the period, 45.5 ps | 23.1 ps at SS, the miss queue's fill address at the north-east pins | 23.5 ps | 0e2ded4, signoff-8 |
+| Clock slew (sign-off `clocks`) | 60 ps | 50.0 ps at TT, at a counter flop hung on a leaf 31 um away (signoff-8) | 34.3 ps | 0e2ded4, signoff-8 |
+| Static IR drop per rail | 2% | VDD 1.53%, VSS 1.51% of 0.70 V at TT (10.7 and 10.6 mV) | unchanged | 0e2ded4, signoff-8 |
+| Power on the workload run | reported, with the cells' and macros' shares | 180.0 mW at TT and 1.1 GHz: macros 153.1 mW, cells 26.9 mW (sign-off `power`) | 179.8 mW, cells 26.7 mW | 0e2ded4, signoff-8 |
+| Constraints, exceptions | as specified | sdc, exceptions, constrained and clocks pass | unchanged | 0e2ded4, signoff-8 |
+| DRC, LVS, routing, grid | clean | pass (DRC on 72 of the die's 357 windows a run, five draws; LVS traces metal only, ASAP7 has no deck) | one draw | 0e2ded4, signoff-8 |
+| ECO against release 1.2's layout (sign-off `frozen`: pins, pin order, outline, placement, clock tree) | only the change's cells | pass: cells_added 336, cells_removed 64 (and 1,338 fill cells), cells_resized 0, cells_moved 0, nets_rerouted 779 (476 whose pins changed) | - | 0e2ded4, signoff-8, eco-1 |
+| Die and pins | release 1.2's | 33,033 um2, 202.6 x 163.1 um; the LEF equals release 1.2's | unchanged | 0e2ded4, signoff-8 |
+| Outline: placed utilization, aspect | 53% +-2, 1.25:1 | release 1.2's placement, 53.4%; routed 54.9% (not judged), core 198.5 x 158.8 um | routed 54.8% | 0e2ded4, eco-1 |
+| Signal layers | M1 to M7 | signals M2 to M7, 0 router markers | unchanged | 0e2ded4, eco-1 |
+| Pin edges, macro orientation, 20 single-clock chains | as specified | pass (`make check-final` on the ECO) | unchanged | 0e2ded4, signoff-8 |
+| Scan shift through every chain at 10 ns | all 20 | 20 of 20 return the pattern, 665 to 1,084 flops each (`make scan-shift` on the ECO's netlist and chains) | 665 to 1,070 | 0e2ded4, signoff-8 |
+| No control output unknown after reset, four-state | none | none, final and synthesized netlists of the patched copy (`make reset-x`) | unchanged | 0e2ded4, signoff-8 |
+| SLVT share | at most 25% | 4.6% of 67,294 cells | 4.5% of 67,022 | 0e2ded4, eco-1 |
+| Requests per kcycle (workload, all hits) | at least 1000 | 1000 | unchanged | 0e2ded4, signoff-8 |
+| One port's hits per kcycle (`+test=one_port`) | at least 1000 | 1000 | unchanged | 0e2ded4, signoff-8 |
+| Streaming misses per kcycle at 50 cycles, as the subchannels take reads (`+test=stream_miss`) | at least 900 | 915 (822 at 60 cycles, 529 at 100) | unchanged | 0e2ded4, signoff-8 |
+| The same at 55 cycles, this grade's DRAM latency (`make traffic-stream-rate`) | measured | 875, 61.6 GB/s: the 32-entry check queues bind (open item) | unchanged | 122e17b |
+| The same lookups in bursts of sixteen per port (`+test=stream_burst`) | recorded | 730 at 50 cycles, 678 at 55 | unchanged | 0e2ded4, signoff-8 |
+| Decoder lines per kcycle (workload) | at least 1000 | 1000 | unchanged | 0e2ded4, signoff-8 |
+| Worst read latency over the runs, rclk edge to dec_valid | at most 8 core cycles | 7 (6 in the workload) | unchanged | 0e2ded4, signoff-8 |
+| Coverage, lines and branches | 90% | 100%, 100% | unchanged | 0e2ded4, signoff-8 |
+| Mutants caught (bars 26 of 30, 14 of 20) | at the bars | 30 of 30, 20 of 20; a second draw (`--seed 2`) 28 of 30, 19 of 20 with the tests that its survivors asked for | one draw | 0e2ded4, signoff-8, bench-5 |
+| Final netlist equal to the RTL | proof | equiv and rtl pass (261 of 63,177 points rest on random cycles); the equivalence checker proves the routed netlist equal to the patched RTL (`make traffic-equiv`) | 262 of 63,081, placed netlist proved | 0e2ded4, signoff-8, eco-1 |
+| Cells at synthesis of the patched copy (`make traffic-synth`) | at most 54,000 | 52,722 (sign-off's count 52,702), 67,294 routed with scan, tree and hold cells | 52,912, 67,022 | 0e2ded4, signoff-8, eco-1 |
+| Standard-cell area at synthesis, macros aside | reported | 9,461 um2 (14,306 with the 20 macros) | 9,608 um2 | 0e2ded4, eco-1 |
+| Routed cell area with macros | reported | 17,284 um2 | 17,254 um2 | 0e2ded4, eco-1 |
 
 ## Layout of the repository
 
@@ -136,7 +136,7 @@ bench, sign-off's lock, design, bench, coverage and mutant checks, and the patch
 sign-off's lock, design and bench checks of `signoff/chiffchaff_traffic.toml`; and synthesis to detailed placement with
 its timing and congestion checks, the placement check script, equivalence of the placed netlist, and sign-off's
 early check of the placed DEF. The routed steps run in `make signoff`. A clean-checkout trial of `.ci/run` with an empty HOME
-passed in 29 minutes at commit 4b1b52c, while the release run release-4 shared the machine. The early check sets
+passed in 29 minutes at commit 4ae695f, while the release run release-4 shared the machine. The early check sets
 that time: its exception audit is most of it (see the open items).
 
 A trial layout in another folder is built with `make layout BUILD=build/NAME` and judged with
@@ -197,12 +197,12 @@ A trial layout in another folder is built with `make layout BUILD=build/NAME` an
 
 ## Release
 
-Release 1.3 is commit 4b1b52c, the traffic counters as a functional ECO on release 1.2. Its candidate, commit
-b6d7b82, passed `make signoff` on a clean checkout with an empty build folder (`SIGNOFF PASS chiffchaff_traffic:
-30 passed`, run record signoff-8, excerpt `runs/signoff-8-excerpt.txt`). 4b1b52c adds the recorded figures, the
+Release 1.3 is commit 4ae695f, the traffic counters as a functional ECO on release 1.2. Its candidate, commit
+0e2ded4, passed `make signoff` on a clean checkout with an empty build folder (`SIGNOFF PASS chiffchaff_traffic:
+30 passed`, run record signoff-8, excerpt `runs/signoff-8-excerpt.txt`). 4ae695f adds the recorded figures, the
 testbench tests of run record bench-5 and documents; the layout's inputs are the candidate's (run record
 release-4 lists what changed). The release run (`signoff run signoff/chiffchaff_traffic.toml --release`) judged
-4b1b52c in the candidate's build folder and ended `SIGNOFF PASS chiffchaff_traffic: 31 passed; not applicable:
+4ae695f in the candidate's build folder and ended `SIGNOFF PASS chiffchaff_traffic: 31 passed; not applicable:
 antenna, levels, faults`, with every recorded figure equal and every goal met (run record release-4, excerpt
 `runs/release-4-excerpt.txt`).
 
