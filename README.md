@@ -208,11 +208,13 @@ antenna, levels, faults`, with every recorded figure equal and every goal met (r
 
 Since release 1.2, the status reply carries the fill requests and write-throughs sent, as a functional ECO on
 release 1.2's routed layout (run records eco-1 and bench-5, specification section Release 1.3: traffic
-counters, review rows D1 to D8). `rtl/`, `tb/`, the constraints, the flow and `signoff/chiffchaff.toml` are
-release 1.2's, and `make base-check` holds the layout that they build to route-10. The RTL, model and testbench
+counters, review rows D1 to D8). `rtl/`, `tb/`, the constraints, release 1.2's flow scripts and
+`signoff/chiffchaff.toml` are unchanged, and `make base-check` holds the layout that they build to route-10. The RTL, model and testbench
 changes are patches in `eco/traffic`, the ECO is `flow/functional_eco.tcl` with `scripts/eco_cones.py`, its
 sign-off configuration is `signoff/chiffchaff_traffic.toml`, and its hand-off views are in `eco/traffic/views`.
-Release 1.2 stays buildable: `make base-signoff` builds and signs off its layout from the same checkout.
+Release 1.2 stays buildable: `make base-signoff` keeps its steps (layout, own checks, views and the sign-off
+run of `signoff/chiffchaff.toml`), which were not run again on this commit, and release 1.2's commit 8371d28
+holds them as they were.
 
 Release 1.2 is commit 8371d28, the DDR5-8800 grade at 909 ps. Its candidate, commit cb562a0, passed `make
 signoff` on a clean checkout with an empty build folder (`SIGNOFF PASS chiffchaff: 29 passed`, run record
