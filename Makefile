@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(CONSTRAINTS)
 REPORTS := $(BUILD)/reports
 
-.PHONY: base-signoff equivalence-of timing-8000 failing-paths stream-rate area ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
+.PHONY: equivalence-of timing-8000 failing-paths stream-rate area ci-source ci-placed signoff full-signoff steps check-final picture all synth floorplan place check-place equiv equivalence clean FORCE test model-test read-port-bench bench early ci model
 .DELETE_ON_ERROR:
 
 all: place check-place
@@ -77,15 +77,12 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	$$(call run,$(1),NETLIST=$(BUILD)/synth/$(TOP).v $$(PNR_RUN) flow/$(1).tcl)
 endef
 
-# An ECO's sub-make works on the ECO's own database, so it has no rules for the stages before
-ifndef ECO_SUBMAKE
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v,flow/settings/floorplan.tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/floorplan.odb,flow/settings/pdn.tcl))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.odb,flow/settings/scan.tcl))
 $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/scan_swap.odb,flow/settings/place.tcl))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/global_place.odb,flow/settings/scan.tcl))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,flow/settings/place.tcl))
-endif
 
 # The floorplan target includes the power grid
 floorplan: $(BUILD)/pdn/pdn.odb
@@ -138,13 +135,11 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	$$(call run,$(1),STAGE=$(1) $$(PNR_RUN) flow/$(2).tcl)
 endef
 
-ifndef ECO_SUBMAKE
 $(eval $(call tree_stage,cts,cts,$(PLACED),flow/settings/floorplan.tcl flow/settings/place.tcl))
 $(eval $(call tree_stage,global_route,global_route,$(BUILD)/cts/cts.odb))
 $(eval $(call tree_stage,detail_route,detail_route,$(BUILD)/global_route/global_route.odb))
 $(eval $(call tree_stage,eco_setup,eco,$(BUILD)/detail_route/detail_route.odb))
 $(eval $(call tree_stage,eco,eco,$(BUILD)/eco_setup/eco_setup.odb))
-endif
 $(eval $(call tree_stage,final,finish,$(BUILD)/eco/eco.odb,flow/merge_gds.py))
 
 FINAL_VIEWS := $(addprefix $(BUILD)/final/$(TOP).,def gds v)
@@ -268,7 +263,7 @@ model:
 # Everything that a landing must pass, step by step, with a count at the end. The sources'
 # checks and the placed design's run side by side, since neither reads the other's results.
 # The routed steps run in make signoff.
-CI_SOURCE_STEPS := test bench traffic-model-test traffic-bench
+CI_SOURCE_STEPS := test bench
 CI_PLACED_STEPS := place check-place equiv early
 ci:
 	@$(MAKE) --no-print-directory -j 2 ci-source ci-placed
@@ -279,16 +274,10 @@ ci-source:
 ci-placed:
 	@$(MAKE) --no-print-directory steps STEPS="$(CI_PLACED_STEPS)"
 
-# Release 1.3: release 1.2's layout from the sources, held to run route-10, the ECO on it, our
-# own checks of the ECO's layout and the sign-off run of the ECO's configuration
-SIGNOFF_STEPS := base-check traffic-layout traffic-checks traffic-full-signoff
+# The whole level from the sources to GDS, our checks and the sign-off run
+SIGNOFF_STEPS := layout clock-check check-final scan-shift reset-x views check-views full-signoff
 signoff:
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
-
-# Release 1.2 alone: the whole level from the sources to GDS, our checks and its sign-off run
-BASE_SIGNOFF_STEPS := layout clock-check check-final scan-shift reset-x views check-views full-signoff
-base-signoff:
-	@$(MAKE) --no-print-directory steps STEPS="$(BASE_SIGNOFF_STEPS)"
 
 full-signoff: $(FINAL_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out build/signoff/$(TOP)
@@ -314,8 +303,3 @@ picture:
 include flow/views.mk
 
 include tests/netlist/netlist.mk
-
-# Functional ECOs on the routed layout
-ifndef ECO_SUBMAKE
-include eco/traffic.mk
-endif

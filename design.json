@@ -74,15 +74,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=collide",
-      "+test=queues",
-      "+test=port_reset",
+      "+test=collide +also=set_invalidation",
+      "+test=queues +also=pool_readers,upper_entries",
+      "+test=port_reset +also=resends_beside_reset",
       "+test=core_reset",
-      "+test=mismatch,config",
-      "+test=latency",
+      "+test=mismatch,config +also=mismatch_counts",
+      "+test=latency,traffic_resets",
       "+test=stream_miss,stream_burst",
       "+test=model_cases",
-      "+test=one_port"
+      "+test=one_port,wt_saturation"
     ]
   },
   "spec": "doc/plan.rst",

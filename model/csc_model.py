@@ -181,7 +181,8 @@ class ChiffchaffModel:
         self.faulted = [False, False]
         self.control = None
         self.counters = {"dropped": 0, "mismatch_a": 0, "mismatch_b": 0,
-                         "flushed_a": 0, "flushed_b": 0, "stale": 0}
+                         "flushed_a": 0, "flushed_b": 0, "stale": 0,
+                         "fill_requests": 0, "write_throughs": 0}
 
     def port_reset(self, port):
         """The port's reset as the core sees it begins."""
@@ -337,6 +338,7 @@ class ChiffchaffModel:
         self.pending[line] = fill
         addr = check_line_address(self.check_base, line << 10)
         self.fills.append(FillRequest(port, 0x80 | (fill.generation << 4) | head, addr))
+        self._count("fill_requests")
         return fill
 
     def _send_resends(self):
@@ -489,6 +491,7 @@ class ChiffchaffModel:
         while self.wt_queue and self.wt_credits > 0:
             self.wt_credits -= 1
             self.write_throughs.append(self.wt_queue.pop(0))
+            self._count("write_throughs")
 
     def _settle(self):
         """Let everything that waits on a resource move on, then apply a waiting configuration."""
@@ -540,7 +543,9 @@ class ChiffchaffModel:
                 | counters["mismatch_b"] << 80
                 | counters["flushed_a"] << 96
                 | counters["flushed_b"] << 112
-                | counters["stale"] << 128)
+                | counters["stale"] << 128
+                | counters["fill_requests"] << 144
+                | counters["write_throughs"] << 160)
 
     def _count(self, name, amount=1):
         self.counters[name] = min(COUNTER_MAX, self.counters[name] + amount)

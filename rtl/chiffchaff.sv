@@ -624,6 +624,8 @@ module chiffchaff #(
     .stat_tag       (stat_tag),
     .stat_data      (stat_data),
     .stat_taken     (stat_taken),
+    .fill_valid     (fill_valid),
+    .wt_valid       (wt_valid),
     .drop_pulse     (drop_pulse),
     .mismatch       (mismatch),
     .flushed        (queue_flushed),
