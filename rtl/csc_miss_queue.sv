@@ -551,12 +551,18 @@ module csc_miss_queue #(
   end
 
   // fill request register
+  logic fill_valid_flop;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      fill_valid <= 1'b0;
+      fill_valid_flop <= 1'b0;
     else
-      fill_valid <= (q3_valid & q3_send) | resend_grant;
+      fill_valid_flop <= (q3_valid & q3_send) | resend_grant;
   end
+
+  // The flop clears one edge after the synchronized reset falls, so the pin is
+  // gated with that reset to be 0 at the first edge at which the reset acts.
+  assign fill_valid = fill_valid_flop & rst_n;
 
   // The fill tag and the resend address are held as complements, because the
   // kit's scan flop has only an inverted output.

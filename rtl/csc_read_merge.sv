@@ -247,12 +247,18 @@ module csc_read_merge #(
     end
   end
 
+  logic dec_valid_flop;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      dec_valid <= 1'b0;
+      dec_valid_flop <= 1'b0;
     else
-      dec_valid <= dec_load;
+      dec_valid_flop <= dec_load;
   end
+
+  // The flop clears one edge after the synchronized reset falls, so the pin is
+  // gated with that reset to be 0 at the first edge at which the reset acts.
+  assign dec_valid = dec_valid_flop & rst_n;
 
   csc_clock_gate u_dec_gate (
     .clk         (clk),

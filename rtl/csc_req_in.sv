@@ -374,7 +374,9 @@ module csc_req_in #(
   end
 
   // The flop holds the complement, because the kit's scan flop has only an
-  // inverted output, so the pin is driven with no inverter.
+  // inverted output. It clears one edge after the synchronized reset falls, so
+  // the pin is gated with that reset to be 0 at the first edge at which the
+  // reset acts, and acceptance follows the pin.
   logic req_ready_n;
 
   always_ff @(posedge clk) begin
@@ -384,7 +386,7 @@ module csc_req_in #(
       req_ready_n <= ~ready_next;
   end
 
-  assign req_ready = ~req_ready_n;
+  assign req_ready = ~req_ready_n & rst_n;
 
   // Assertions wait until a reset from the pin has acted. The synchronizer's
   // start state alone can give two reset cycles, so the flag waits for three,

@@ -172,12 +172,18 @@ module csc_wt_queue (
   // output register
   logic out_clk;
 
+  logic wt_valid_flop;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      wt_valid <= 1'b0;
+      wt_valid_flop <= 1'b0;
     else
-      wt_valid <= send;
+      wt_valid_flop <= send;
   end
+
+  // The flop clears one edge after the synchronized reset falls, so the pin is
+  // gated with that reset to be 0 at the first edge at which the reset acts.
+  assign wt_valid = wt_valid_flop & rst_n;
 
   csc_clock_gate u_out_gate (
     .clk         (clk),
