@@ -308,7 +308,9 @@ read and every write-through one more DRAM write. The fill counter adds 1 for ev
 ``fill_valid`` is 1 (fills for both ports together), and the write-through counter adds 1 for every edge at
 which ``wt_valid`` is 1. A reply that the decoder register loads at edge *t*, and that is first seen with
 ``dec_valid`` = 1 at edge *t* + 1, counts the requests seen at every edge before *t*, and none at *t* or later.
-The other counters follow the same rule. The traffic counters came with release 1.3, which added them
+The other counters follow the same rule. A tag mismatch counts from the edge at which its line is seen with
+``dec_valid`` = 1. A stale fill line counts in every reply loaded 8 or more core cycles after the rclk edge that
+samples its second beat, and in none loaded before that edge. The traffic counters came with release 1.3, which added them
 to release 1.2's routed layout as a functional ECO. In release 1.2 and earlier, ``dec_data[175:144]`` of a
 status reply is 0.
 
@@ -508,7 +510,8 @@ that were still queued are lost, so a core reset is meant for power-up and for r
 The write-data bus is not affected.
 
 ``req_ready`` stays 0 until at least the 9th rising ``core_clk`` edge after ``core_rst_n`` rises and is 1 by the
-16th, unless a resource holds it. By then both ports are out of reset if their own reset pins are high.
+16th, unless a resource holds it. Both ports are out of reset by the first edge at which ``req_ready`` is 1, if
+their own reset pins are high, so a lookup accepted there is served.
 
 Port reset alone
 ~~~~~~~~~~~~~~~~
@@ -516,8 +519,11 @@ Port reset alone
 ``rclk_a_rst_n`` clears the capture flops and the FIFO write side of port A. In the core domain, through the
 synchronizer of the rclk-side reset, it flushes the FIFO read side, the half-joined and completed line
 registers, the check queue (each entry flushed is counted) and the fill buffers that hold port A lines, and clears the port's
-fault. It increments the generation of every miss entry of a port A line that waits for its fill, so that fills
-in flight are dropped as stale. Entries that hold no update are freed. Entries that hold an update keep it,
+fault. It increments the generation of every miss entry of a port A line whose fill request has been sent and
+whose install has not started, so that fills in flight are dropped as stale. An entry that waits to send its
+fill again keeps its generation. A line whose fill line has been taken but whose install has not started still
+counts as waiting for its fill. A line is being installed from the cycle in which the install sequencer takes
+it. Entries that hold no update are freed. Entries that hold an update keep it,
 and their line sends its fill again on port A once the reset ends. Cached lines, the other port, lines being
 installed and the write-through queue are not affected, and neither are updates: an update that misses on a
 port A line during the reset folds into an entry whose fill is sent after the reset, however often updates to
@@ -574,7 +580,8 @@ The block's answers are correct only when the scheduler and the PHY keep these r
    lookup that was not dropped, and with the lookup's tag.
 #. The data line of a lookup accepted at edge *k* returns on its port after every fill line whose request the
    scheduler sampled on that port at or before edge *k* + ``FILL_LATENCY``. Reading the lookup's data no earlier
-   than *k* + ``FILL_LATENCY`` + 1, in order behind those fills, meets this.
+   than *k* + ``FILL_LATENCY`` + 1, in order behind those fills, meets this. A data line whose lookup waits for
+   no fill may return at any edge after the lookup's acceptance.
 #. A fill line returns on ``fill_port`` with ``fill_tag`` and holds the check line as DRAM holds it after every
    write-through that the block sent to it before the fill request.
 #. A fill credit is returned for every fill request, whether its read was issued or discarded, and a

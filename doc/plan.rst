@@ -165,7 +165,7 @@ Misses, fills and ordering
 
 What the pins see of misses and fills is in the interface specification, sections Fills and Ordering where
 requests meet. Inside, a line is in one of four states: absent, missing (it has miss entries and possibly a fill
-in flight), installing (its fill has arrived and is being copied into a way) and valid (it holds a way).
+in flight), installing (the install sequencer has taken it and copies it into a way) and valid (it holds a way).
 
 Reservations. ``req_ready`` is one register bit, computed a cycle ahead from counters of what is still
 unreserved. It is 1 only if, after the request that may be accepted now, every resource still has one unit for
@@ -202,17 +202,19 @@ two cycles therefore finds the line missing, and the same entry, even though the
 A line never has two head entries, two fills or two ways.
 
 Pending lookups. When a pending lookup's data line reaches the merge, its check word is the fill line's slot
-XOR the stored parity, read from the line's fill buffer. The scheduler reads a lookup's data no earlier than
-``FILL_LATENCY`` + 1 cycles after acceptance and behind every fill it has received by then on that port, and
-each port returns in order, so the fill is always in the buffer first. A fill line that waits a cycle for the
+XOR the stored parity, read from the line's fill buffer. The scheduler returns a pending lookup's data behind
+every fill that it sampled on that port up to ``FILL_LATENCY`` edges after the lookup (the interface
+specification, section Scheduler and PHY obligations, rule 2), and each port returns in order, so the fill is
+always in the buffer first. A fill line that waits a cycle for the
 pool's fill line (see Read path) still arrives first, since the port's next line completes two cycles after it
 at the earliest. Because a line's port is addr[10], the
 fill and every lookup waiting for it share one port. A lookup of a line that is being installed takes the same
 path, with the fill already in its buffer.
 
 Generations. Each entry has a 3-bit generation, carried in its fill tag. A port reset increments the generation of
-every entry of that port's lines that waits for a fill, so a fill that was in flight no longer matches and is
-dropped when it arrives. An entry is held until its own fill has been retired in this way or installed. The
+every entry of that port's lines whose fill request has been sent and whose install has not started, so a fill
+that was in flight no longer matches and is dropped when it arrives. An entry that waits to send its fill again
+keeps its generation. An entry is held until its own fill has been retired in this way or installed. The
 generation alone would not be enough if the scheduler kept fill requests across port resets, because after eight
 resets an old fill would match a reused entry again and be installed as another line. The scheduler therefore
 discards the port's fill requests that it has not issued when it resets the port (the interface specification,
@@ -261,7 +263,9 @@ meanwhile.
 The tag is written in a cycle in which no request is in Q0, because the tag macro has a single port and Q0 reads
 it whenever it holds a request. The request port makes that cycle by holding ``req_ready`` low for one cycle. Once
 the victim is chosen, the eight words are copied into the bank one per cycle, each as the fill word XOR the folded
-parities, in cycles in which Q4 does not write that bank, so an install never delays a request. An update that
+parities, in cycles in which Q4 does not write that bank, so a copy never takes a bank cycle from a request.
+Until the line is valid its updated slots keep their write-through reservations, so an update stream that
+writes the bank at every edge can lose up to one cycle per word. An update that
 folds into a word that has already been copied marks the word, and the word is copied again. The line becomes
 valid once every word is copied, no word is marked and no request of the line is in Q2 or Q3. If requests to the
 line keep arriving so that one is always in Q2 or Q3, acceptance stops after 31 such cycles until the line is
