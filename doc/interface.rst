@@ -317,7 +317,8 @@ status reply is 0.
 Acceptance and reservation
 --------------------------
 
-``req_ready`` is a register output. Every resource that a request could need is reserved at its acceptance and
+``req_ready`` comes from a register, gated only with the synchronized core reset, and does not depend on
+``req_valid`` or the request fields. Every resource that a request could need is reserved at its acceptance and
 released once the pipeline knows that it is not needed, so nothing after the request register ever stalls.
 
 ===================  ==========================================================================================
@@ -505,7 +506,9 @@ Core reset alone
 cleared), the miss queue with its generations, the fill buffers and any install, both check queues, the
 write-through queue, ``check_base`` (to 0) and the counters. It holds both read ports in reset through their
 synchronizers, so both FIFOs and line registers are emptied. ``req_ready``, ``dec_valid``, ``fill_valid`` and
-``wt_valid`` are 0 during the reset, and the credits return to ``FILL_CREDITS`` and ``WT_CREDITS``. Write-throughs
+``wt_valid`` are 0 from the 3rd ``core_clk`` edge after ``core_rst_n`` falls, at which the synchronized reset
+clears the core (the 4th if the synchronizer's first flop resolves late), until the release. A request accepted
+at the 1st or 2nd edge is lost with the rest. The credits return to ``FILL_CREDITS`` and ``WT_CREDITS``. Write-throughs
 that were still queued are lost, so a core reset is meant for power-up and for recovery of the whole channel.
 The write-data bus is not affected.
 

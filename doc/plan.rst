@@ -433,7 +433,9 @@ Read ports                          in          Window    Timed at the pin again
 
 The budgets are those of the DDR5-8000 grade in picoseconds, so at 909 ps each port path has 91 ps less inside
 the block than at 1000 ps. Every input and output of the core is a register at the pins, so each budget holds a
-single wire and buffer stage. ``req_ready`` is a register output, and the request register sits under the request pins.
+single wire and buffer stage. ``req_ready``, ``fill_valid``, ``wt_valid`` and ``dec_valid`` add one AND gate with
+the synchronized core reset, which makes them 0 at the first edge at which that reset acts. The request register
+sits under the request pins.
 
 Rate and sizes
 --------------
