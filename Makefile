@@ -77,7 +77,7 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	$$(call run,$(1),NETLIST=$(BUILD)/synth/$(TOP).v $$(PNR_RUN) flow/$(1).tcl)
 endef
 
-$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v,flow/settings/floorplan.tcl))
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v,flow/settings/floorplan.tcl flow/settings/scan_pins.tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/floorplan.odb,flow/settings/pdn.tcl))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.odb,flow/settings/scan.tcl))
 $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/scan_swap.odb,flow/settings/place.tcl))

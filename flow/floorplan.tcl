@@ -162,4 +162,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
 lassign $pin_layers horizontal vertical
 place_pins -hor_layers $horizontal -ver_layers $vertical
 
+# The core_clk chains' ports keep the places that the released block's LEF gives them,
+# because place_pins moves them within their slots whenever the netlist changes
+source $flow_dir/settings/scan_pins.tcl
+foreach pin $released_scan_pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+
 save_stage floorplan
