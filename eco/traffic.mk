@@ -1,6 +1,9 @@
 # Release 1.3: the status read's traffic counters, as a functional ECO on release 1.2's
 # routed layout. Release 1.2's sources and flow build the start database in $(BUILD); the
 # patches below change a copy of the sources, and the ECO's layout lives in $(TRAFFIC_FLOW).
+# The Makefile includes this file at release 1.3's commit 4ae695f, where it runs. The
+# sources now hold the counters, so nothing includes it any more, and its sign-off
+# configuration and limits, in signoff/ at that commit, are kept in eco/traffic.
 TRAFFIC := build/traffic
 TRAFFIC_SOURCES := $(TRAFFIC)/src
 TRAFFIC_FLOW := $(TRAFFIC)/flow
