@@ -76,7 +76,7 @@
       "+test=random +seed=2",
       "+test=collide +also=set_invalidation",
       "+test=queues +also=pool_readers,upper_entries",
-      "+test=port_reset +also=resends_beside_reset",
+      "+test=port_reset +also=resends_beside_reset,reset_phases",
       "+test=core_reset",
       "+test=mismatch,config +also=mismatch_counts",
       "+test=latency,traffic_resets",

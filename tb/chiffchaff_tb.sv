@@ -24,6 +24,10 @@ module chiffchaff_tb;
   localparam int CORE_RESET_EFFECT = 4;
   localparam int POOL_TAKE_LIMIT = 200;
 
+  // A core_rst_n fall this close ahead of a core_clk edge may miss the first synchronizer flop at that edge
+  localparam int SYNC_SETUP_PS = 100;
+  localparam int PHASE_RESETS = 12;
+
   // A data line leaving the merge frees its buffer through a registered count, and the resend that takes it is
   // loaded into the fill register, so the resend is sampled two edges after the line's dec_valid. Two more are
   // left in hand
@@ -347,6 +351,7 @@ module chiffchaff_tb;
 
     // Background traffic
     logic     chaos;
+    logic     offers_in_reset;
     logic     traffic_on;
     int       traffic_status;
     int       traffic_config;
@@ -1729,6 +1734,17 @@ module chiffchaff_tb;
 
       if (core_low) begin
         presenting = 0;
+        if (offers_in_reset) begin
+          request = reset_offer();
+          next_req_valid = 1;
+          next_req_op = request.op;
+          next_req_port = request.port;
+          next_req_tag = request.tag;
+          next_req_addr = request.addr;
+          next_req_delta = request.delta;
+          next_req_mask = request.mask;
+          return;
+        end
       end else if (probe_cycle == cycle + 1) begin
         if (presenting) req_q.push_front(current);
         current = probe_request;
@@ -1767,6 +1783,14 @@ module chiffchaff_tb;
         next_req_delta = random_line();
         next_req_mask = random64();
       end
+    endfunction
+
+    // A lookup or update of a pool line, offered during a core reset and lost with the block's state
+    function request_t reset_offer();
+      logic port;
+      port = 1'(random64());
+      if (below(2) == 0) return make_lookup(pick_line(port), below(16));
+      return make_update(pick_line(port), below(16));
     endfunction
 
     function void drive_credits();
@@ -2245,6 +2269,7 @@ module chiffchaff_tb;
       hot_slot = 0;
       traffic_next_port = 0;
       chaos = 0;
+      offers_in_reset = 0;
       for (int i = 0; i < 8; i++) begin
         due_kind[i] = DUE_EMPTY;
         due_key[i] = 0;
@@ -4498,6 +4523,155 @@ module chiffchaff_tb;
     resends_beside_reset(1, 1);
   endtask
 
+  // The request for the first edge after a fall between edges, which no model edge drives
+  task automatic offer_at_fall();
+    request_t request;
+    request = m.reset_offer();
+    req_valid <= 1'b1;
+    req_op <= request.op;
+    req_port <= request.port;
+    req_tag <= request.tag;
+    req_addr <= request.addr;
+    req_delta <= request.delta;
+    req_mask <= request.mask;
+  endtask
+
+  // Core reset pin falling phase_ps after a core_clk edge and sampled low at low_edges edges, with a request
+  // offered at each of them. Requests taken at the first two edges are lost with the block's state, which
+  // core_fall gives the model. With aim_fill the fall follows an edge three before a fill is due.
+  task automatic reset_at_phase(input int phase_ps, input int low_edges, input logic with_ports,
+                                input logic aim_fill, inout int third_checked, inout int lost, inout int active [4]);
+    realtime fall_time;
+    int lead_ps;
+    int waited;
+    string where;
+
+    // an edge with both PHYs between lines, so none is split by the reset
+    @(core_tick);
+    waited = 0;
+    while (m.phy_busy[0] || m.phy_busy[1] ||
+           (aim_fill && m.due_kind[int'((m.cycle + 3) % 8)] != DUE_MUST && waited < 200)) begin
+      @(core_tick);
+      waited++;
+    end
+    m.phy_hold[0] = 1;
+    m.phy_hold[1] = 1;
+    #(phase_ps / 1000.0);
+    fall_time = $realtime;
+    core_rst_n <= 1'b0;
+    m.core_fall();
+    offer_at_fall();
+
+    fork
+      if (with_ports) port_reset_pin(0, low_edges + 4);
+      if (with_ports) port_reset_pin(1, low_edges + 3);
+      begin
+        for (int count = 1; count <= low_edges; count++) begin
+          @(core_tick);
+          if (count == 1) lead_ps = $rtoi(($realtime - fall_time) * 1000.0 + 0.5);
+          if (count <= 2) begin
+            if (m.req_valid === 1'b1 && m.req_ready === 1'b1) lost++;
+            if (m.req_ready === 1'b1) active[0]++;
+            if (m.dec_valid === 1'b1) active[1]++;
+            if (m.fill_valid === 1'b1) active[2]++;
+            if (m.wt_valid === 1'b1) active[3]++;
+          end
+
+          // Edge 3 is checked only when the fall is clearly inside the cycle, because a fall within the first
+          // flop's setup window may be taken one edge late and clear the core at edge 4.
+          if (count >= 4 || (count == 3 && lead_ps > SYNC_SETUP_PS)) begin
+            if (count == 3) third_checked++;
+            where = $sformatf("at edge %0d after core_rst_n fell %0d ps after an edge, %0d ps before edge 1",
+                              count, phase_ps, lead_ps);
+            if (m.req_ready !== 1'b0) m.fail({"req_ready high ", where});
+            if (m.dec_valid !== 1'b0) m.fail({"dec_valid high ", where});
+            if (m.fill_valid !== 1'b0) m.fail({"fill_valid high ", where});
+            if (m.wt_valid !== 1'b0) m.fail({"wt_valid high ", where});
+          end
+
+          if (count == low_edges - 1) m.core_low = 0;
+        end
+        core_rst_n <= 1'b1;
+        m.core_rise_cycle = m.cycle;
+        wait_core(4);
+        m.phy_hold[0] = 0;
+        m.phy_hold[1] = 0;
+      end
+    join
+  endtask
+
+  // Core resets at random phases of core_clk in traffic on a warm cache, some with the ports' own pins following
+  task automatic run_reset_phases();
+    realtime edge_time;
+    int period_ps;
+    int phase_ps;
+    int phase_low;
+    int phase_high;
+    int third_checked;
+    int lost;
+    int active [4];
+    longint warm_lines [2][$];
+    longint fills;
+    longint write_throughs;
+
+    m.run_limit = m.cycle + RUN_LIMIT;
+    fresh_start(1, 16);
+    for (int p = 0; p < 2; p++) warm_lines[p] = m.pool[p];
+    m.traffic_fresh_pct = 5;
+    m.offers_in_reset = 1;
+
+    // period as simulated
+    @(core_tick);
+    edge_time = $realtime;
+    @(core_tick);
+    period_ps = $rtoi(($realtime - edge_time) * 1000.0 + 0.5);
+
+    fills = m.fills_seen;
+    write_throughs = m.wts_seen;
+    phase_low = period_ps;
+    phase_high = 0;
+    third_checked = 0;
+    lost = 0;
+    for (int i = 0; i < 4; i++) active[i] = 0;
+
+    for (int round = 0; round < PHASE_RESETS; round++) begin
+      // the lines that traffic added since are dropped, so each warm-up fills the same sixteen
+      if (round > 0) begin
+        for (int p = 0; p < 2; p++) m.pool[p] = warm_lines[p];
+        warm_up();
+      end
+      m.traffic_on = 1;
+      wait_core(30 + m.below(60));
+
+      // just after an edge, just before the next, and anywhere
+      case (round % 4)
+        0: phase_ps = 1 + m.below(30);
+        1: phase_ps = period_ps - 1 - m.below(30);
+        default: phase_ps = 1 + m.below(period_ps - 1);
+      endcase
+      if (phase_ps < phase_low) phase_low = phase_ps;
+      if (phase_ps > phase_high) phase_high = phase_ps;
+
+      // one edge more than the length, as the fall is inside a cycle
+      reset_at_phase(phase_ps, RESET_CYCLES + 1 + m.below(8), round % 4 == 3, round % 2 == 0, third_checked, lost,
+                     active);
+
+      // requests at the pins through the release
+      wait_core(READY_LATEST_EDGE + 20);
+      m.traffic_on = 0;
+      wait_quiet(1500, "after a core reset at a random phase");
+    end
+    m.offers_in_reset = 0;
+
+    if (m.fills_seen == fills || m.wts_seen == write_throughs)
+      m.fail($sformatf("bench: %0d fills and %0d write-throughs around the core resets", m.fills_seen - fills,
+                       m.wts_seen - write_throughs));
+    if (lost == 0) m.fail("bench: no request was taken at the first two edges of a core reset");
+    $display("INFO reset_phases: %0d core resets falling %0d to %0d ps after an edge of %0d ps, edge 3 checked in %0d, %0d requests lost at edges 1 and 2, high at edges 1 and 2: req_ready %0d, dec_valid %0d, fill_valid %0d, wt_valid %0d",
+             PHASE_RESETS, phase_low, phase_high, period_ps, third_checked, lost, active[0], active[1], active[2],
+             active[3]);
+  endtask
+
   initial begin
     m = new;
     if (!$value$plusargs("period_ns=%f", m.period_ns)) m.period_ns = 1.0;
@@ -4616,6 +4790,7 @@ module chiffchaff_tb;
       "mismatch_counts": run_mismatch_counts();
       "set_invalidation": run_set_invalidation();
       "resends_beside_reset": run_resends_beside_reset();
+      "reset_phases": run_reset_phases();
       default: m.fail($sformatf("unknown test %s", name));
     endcase
   endtask
