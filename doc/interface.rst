@@ -310,9 +310,8 @@ which ``wt_valid`` is 1. A reply that the decoder register loads at edge *t*, an
 ``dec_valid`` = 1 at edge *t* + 1, counts the requests seen at every edge before *t*, and none at *t* or later.
 The other counters follow the same rule. A tag mismatch counts from the edge at which its line is seen with
 ``dec_valid`` = 1. A stale fill line counts in every reply loaded 8 or more core cycles after the rclk edge that
-samples its second beat, and in none loaded before that edge. The traffic counters came with release 1.3, which added them
-to release 1.2's routed layout as a functional ECO. In release 1.2 and earlier, ``dec_data[175:144]`` of a
-status reply is 0.
+samples its second beat, and in none loaded before that edge. The traffic counters came with release 1.3. In release 1.2 and
+earlier, ``dec_data[175:144]`` of a status reply is 0.
 
 Acceptance and reservation
 --------------------------

@@ -761,63 +761,26 @@ missing line releases its fill credit and buffer in Q1 (section Rate and sizes).
 ``FILL_BUFFERS`` and in the reservation rules. The change went through the same design review as the plan (Chiffchaff-CSC design review, section
 Rate change).
 
-Release 1.3: traffic counters
------------------------------
+Traffic counters
+----------------
 
-The status reply counted drops, tag mismatches, flushes and stale fills, but not the traffic that inline ECC
-adds to DRAM. Every fill request is one more DRAM read and every write-through one more DRAM write, and the
-controller's software needs both counts to see what inline ECC costs a channel. Release 1.3 adds them to the
-reply as ``dec_data[159:144]`` and ``dec_data[175:160]`` (Chiffchaff-CSC interface, section Status read).
-Release 1.2 was signed off, so the change goes in as a functional ECO on its routed layout. ``rtl/``, ``tb/``,
-the constraints, the flow and ``signoff/chiffchaff.toml`` stay those of release 1.2, and the RTL, model and
-testbench changes are patches in ``eco/traffic`` that make applies to a copy in the build folder.
-
-Where the counters sit
-~~~~~~~~~~~~~~~~~~~~~~
+Besides drops, tag mismatches, flushes and stale fills, the status reply counts the traffic that inline ECC adds
+to DRAM. Every fill request is one more DRAM read and every write-through one more DRAM write, and the
+controller's software needs both counts to see what inline ECC costs a channel. They are ``dec_data[159:144]``
+and ``dec_data[175:160]`` of the reply (Chiffchaff-CSC interface, section Status read).
 
 The counters live in ``csc_config`` beside the error counters, not in the miss queue and the write-through
 queue that own ``fill_valid`` and ``wt_valid``. The reply is assembled in ``csc_config``, every counter there
 uses the same saturating function and the same reset, and the snapshot rule holds for all of them because the
 reply reads them all in one cycle. Counting in the request units would have brought 32 bits across the die
 into the reply instead of two single-bit request registers, and would have spread one rule over three units.
-The RTL change is two inputs, two 16-bit registers and two lines of the reply. The drop counter's test already
-drives the shared saturating function to its clamp, and the new write-through test drives it there again
-through the pins.
+The drop counter's test drives the shared saturating function to its clamp, and the write-through test
+(``wt_saturation``) drives it there again through the pins.
 
-The ECO
-~~~~~~~
-
-``make signoff`` first rebuilds release 1.2's layout and holds it to run route-10 (``make base-check``). The ECO
-then works on that final database in one script, ``flow/functional_eco.tcl``:
-
-#. The patched copy is synthesized with the flow's settings. Since synthesis lays out the whole netlist anew,
-   gate names and most of the structure differ from release 1.2's, so ``scripts/eco_cones.py`` compares the two
-   netlists by simulation. Every register's data and clock inputs, every output and every macro input are
-   evaluated on 2,048 random patterns that both netlists share at their registers, macros and pins. This finds
-   the 32 counter flops and the 32 decoder register bits 144 to 175, and nothing else.
-#. The new netlist's cones of those registers are copied into the database, down to registers, macros and pins.
-   A cone stops early at an existing net only where both depend on the same leaves, at most 20, and agree on
-   every assignment of them, which seven nets pass. Cells that the change leaves without loads are removed.
-#. The new cells start at the mean place of the pins that they connect to, and are legalized with every start
-   cell locked. Fill under them is removed, and the rest goes back where it stood under its own name.
-#. The new flops become scan flops and join the chain of their nearest scan flop, just ahead of it. The script
-   writes the chains in the stitching step's form, which ``make scan-shift`` reads.
-#. The new flops hang on the nearest leaf of the free-running ``core_clk`` tree that drives fewer sinks than the
-   fullest leaf, so the tree gets no new level and no leaf below a clock gate.
-#. Setup, hold, slew and capacitance are repaired on placement parasitics with every start cell and every
-   untouched net marked dont_touch, so only new cells are sized or rebuilt and only new or touched nets are
-   buffered.
-#. The wires of every net whose pins changed are destroyed and routed again. If detailed routing stops at a pin
-   without access (DRT-1231), the nets of the named pins lose their wires too, and routing runs again.
-#. The flow's own final stage fills the remaining gaps and writes the DEF, GDS and netlist, and the flow's checks
-   and views run in the ECO's own folder.
-
-The counters' cells end up between bank columns two and three, where the average of their sources
-(``wt_valid`` at the north-west, ``fill_valid`` at the north-east) and their load (the decoder register along the
-south edge) lies. The decoder register's new input gates stand beside it. Run record eco-1 has the trials and
-the figures. The ECO's limits are release 1.2's: the pins, the outline, every start cell's place and the clock
-tree's cells stay, the 64 removed gates and the 32 new sinks are the only exceptions, and every timing target
-holds on the ECO's layout. Its sign-off configuration is ``signoff/chiffchaff_traffic.toml``.
+Release 1.3 added the counters as a functional ECO on release 1.2's routed layout (run record eco-1). That
+ECO's script, ``flow/functional_eco.tcl`` with ``scripts/eco_cones.py``, and its patches, make rules and
+sign-off configuration in ``eco/`` run at release 1.3's commit 4ae695f. The sources now hold the counters, and
+the block is laid out from them on release 1.3's outline and pins.
 
 Open points
 -----------
