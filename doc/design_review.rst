@@ -610,3 +610,48 @@ by reading the job before it began, and each was checked against the requirement
      - When detailed routing stops at DRT-1231, the ECO destroys the wires of the named pins' nets and routes
        again, up to four times. In run eco-1 routing finished at the first attempt, so this path has not run.
      - Run record eco-1
+
+Counters in the sources and the core reset outputs
+--------------------------------------------------
+
+The commands in rows D2 to D8 run at release 1.3's commit 4ae695f. Since then the counters are part of the
+sources and the block is laid out from them, which gave rows E1 to E3, and row E1 came with the change that
+made the four handshake outputs follow the core reset at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``core_rst_n`` falls between two ``core_clk`` edges while the scheduler offers a request at every edge.
+       The synchronized reset is low from edge 2 and clears every core register at edge 3, but ``req_ready`` is
+       still 1 at edge 3 in most such resets, so the request taken there is lost, and ``fill_valid`` or
+       ``wt_valid`` can be 1 there too. The four outputs are flops that show the reset only after the edge at
+       which it acts.
+     - moderate
+     - ``req_ready``, ``fill_valid``, ``wt_valid`` and ``dec_valid`` are ANDed with the synchronized core reset,
+       so they are 0 from edge 3 (interface, section Core reset alone). No other output of the block is a flop
+       that the core reset clears, since the write-data bus is not reset and the data fields count only with
+       their valid.
+     - Testbench part ``reset_phases`` (run record bench-6)
+   * - E2
+     - The ECO's limits ``chiffchaff_traffic`` are no longer among the locked files, so sign-off's ``lock`` fails
+       on the ECO's configuration, and with it CI, while the sources still lack the counters. Row D4's fix (the
+       RTL, model and testbench changes kept as patches) no longer holds.
+     - severe
+     - The patches are applied to ``rtl/``, ``tb/`` and the model, the block is laid out anew from them, and
+       ``signoff/chiffchaff.toml`` signs it off. The ECO's make rules, patches and configuration stay in
+       ``eco/`` and run at commit 4ae695f.
+     - Sign-off ``lock`` in CI, run record signoff-9
+   * - E3
+     - On the new netlist the pin placer moved 22 of the core_clk chains' scan ports by up to 0.5 um within their
+       slots, so the block's LEF differed from the one that release 1.3 handed off.
+     - moderate
+     - Those 32 ports are placed where release 1.3's LEF puts them (``flow/settings/scan_pins.tcl``, written by
+       ``scripts/frozen_pins.py``), and the LEF equals release 1.3's.
+     - Sign-off ``rebuilt`` in signoff-9

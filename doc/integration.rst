@@ -8,12 +8,12 @@ and its sizes, clocking and floorplan in the specification (Chiffchaff-CSC speci
 what the chip team needs to place, connect and time it.
 
 The block runs at 1.1 GHz, the core clock of DDR5-8800, and every figure below is at 909 ps unless it says
-otherwise. These notes describe release 1.3, which adds the traffic counters to the status reply as a functional
-ECO on release 1.2's layout: the pins, the outline, every placed cell and the clock tree stay, and 336 cells were
-added. The figures were printed by ``make traffic-figures`` from the ECO's routed layout (run eco-1, built again
-unchanged by signoff-8 from commit 0e2ded4), with power and drop from the sign-off run signoff-8 of the same
-layout, whose workload activity the power figure reuses. The script checks that the run judged the same DEF. The
-hand-off SDC figures come from ``make traffic-checks``.
+otherwise. These notes describe release 1.3.1: release 1.3's function, with ``req_ready``, ``fill_valid``,
+``wt_valid`` and ``dec_valid`` gated with the synchronized core reset, laid out anew from the sources on release
+1.3's outline and pins. The figures were printed by ``make figures`` from the routed layout of run route-11
+(built again unchanged by signoff-9 from commit f728723), with power and drop from the sign-off run signoff-9 of
+the same layout, whose workload activity the power figure reuses. The script checks that the run judged the same
+DEF. The hand-off SDC figures come from ``make check-views``.
 
 Hand-off views
 --------------
@@ -33,10 +33,9 @@ shift   FF      ``chiffchaff_shift_fast.lib``   ``chiffchaff_shift_fast.sdc``   
 ======  ======  ==============================  ==============================  ========================
 
 The top times functional mode from the ``func`` models and scan shift from the ``shift`` models, which carry
-the 10 ns clocks and the scan ports' arcs. Release 1.3's LEF and four models (gzipped) are kept in
-``eco/traffic/views/``, and sign-off of ``chiffchaff_traffic`` compares them with the ones just built. The LEF
-equals release 1.2's in ``views/``, so a top placed around release 1.2 needs no change, and only the timing
-models differ. ASAP7 has one set of extraction rules, so both SPEF files hold
+the 10 ns clocks and the scan ports' arcs. The LEF and the four models (gzipped) are kept in ``views/``, and
+sign-off compares them with the ones just built. The LEF equals that of releases 1.2 and 1.3, so a top placed
+around either needs no change, and only the timing models differ. ASAP7 has one set of extraction rules, so both SPEF files hold
 the same extraction.
 
 Each model is written without the drivers that the block's constraints put on its inputs, because the timing
@@ -53,17 +52,17 @@ Liberty, and fails on any object that does not match or any file that the SDC so
 ======  ======  ===========  ==========
 Mode    Corner  Setup (ps)   Hold (ps)
 ======  ======  ===========  ==========
-func    SS      +19.2        +30.8
-func    FF      +206.6       +12.3
-shift   SS      +141.8       +30.8
-shift   FF      +517.9       +12.3
+func    SS      +34.9        +35.1
+func    FF      +211.6       +14.2
+shift   SS      +152.8       +35.1
+shift   FF      +501.2       +12.0
 ======  ======  ===========  ==========
 
 On the layout of route-3, our own constraints read in the same way with the reference register gave the same
-setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On the ECO's layout the
-flow's own report reads +19.2 ps at SS and sign-off +25.4 ps, each from its own extraction. Timed with the
-``func`` constraints at 1000 ps, the DDR5-8000 grade, the same layout reads +110.2 ps of setup at SS and +12.3 ps
-of hold at FF (``make timing-8000``), so the block serves both grades.
+setup at SS as the hand-off SDC, so the numbers stand in for the reference without loss. On route-11 the flow's
+own report reads +34.9 ps at SS and sign-off +39.1 ps, each from its own extraction. Timed with the ``func``
+constraints at 1000 ps, the DDR5-8000 grade, the same layout reads +125.9 ps of setup at SS and +14.2 ps of hold
+at FF (``make timing-8000``), so the block serves both grades.
 
 Clocks
 ------
@@ -90,12 +89,12 @@ pins count too.
 ============  ======  ========  =========  ========  =========
 Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  ========  =========  ========  =========
-``core_clk``  SS      193.0     211.0      236.5     43.6
-``core_clk``  FF      119.6     131.3      148.6     29.0
-``rclk_a``    SS      108.5     112.8      115.6     7.1
-``rclk_a``    FF      66.6      71.7       75.5      8.9
-``rclk_b``    SS      107.0     111.3      114.9     7.9
-``rclk_b``    FF      63.9      68.8       72.6      8.7
+``core_clk``  SS      188.9     210.7      230.8     41.8
+``core_clk``  FF      123.0     135.2      150.2     27.2
+``rclk_a``    SS      109.7     114.1      118.3     8.7
+``rclk_a``    FF      66.7      71.5       76.9      10.3
+``rclk_b``    SS      105.8     111.5      116.9     11.1
+``rclk_b``    FF      64.4      70.4       77.5      13.0
 ============  ======  ========  =========  ========  =========
 
 The read ports are timed at the pins against their own clock. Data must be valid at the block's pins from 350 ps
@@ -106,10 +105,10 @@ arrival at the clock pin from the rclk pin, over rising and falling data:
 ======  ======  ========  ========  ===========
 Port    Corner  Min (ps)  Max (ps)  Spread (ps)
 ======  ======  ========  ========  ===========
-A       SS      +27.5     +46.1     18.7
-A       FF      -6.5      +3.8      10.2
-B       SS      +28.1     +50.6     22.4
-B       FF      -2.4      +6.4      8.7
+A       SS      +27.8     +48.8     21.0
+A       FF      -3.7      +5.5      9.2
+B       SS      +32.2     +52.3     20.1
+B       FF      +0.5      +7.6      7.1
 ======  ======  ========  ========  ===========
 
 Every other port is timed from the mean ``core_clk`` arrival at the block's registers with the budgets of the
@@ -119,10 +118,10 @@ specification, section Port budgets. The constraints assume a BUFx2_ASAP7_75t_R 
 The request, credit and write-data pins are buffered inside the block by HB4xp67 delay cells, which give their
 hold about 20 ps more at FF than a plain buffer, and each write-data bit passes a second delay cell (HB1xp67)
 on its way to the first register stage, which stands right under its pins. With them the hand-off SDC at FF
-reads at least +12.3 ps of hold on every path with the BUFx2 driver (the worst is now a scan link of the ECO
-inside the block). On release 1.2's layout the ``func`` model at FF, written without drivers, read +13.0 ps
-(route-10; +2.1 ps on release 1.1's layout, where the write-data entry had only the one delay cell). The ECO
-leaves the write-data entry as it was, and this figure was not measured again. Every port meets its own buffer first, which later repairs are not allowed to
+reads at least +12.0 ps of hold on every path with the BUFx2 driver (in ``shift`` at FF, +14.2 ps in ``func``).
+On release 1.2's layout the ``func`` model at FF, written without drivers, read +13.0 ps (route-10; +2.1 ps on
+release 1.1's layout, where the write-data entry had only the one delay cell). Route-11 builds the write-data
+entry in the same way, and this figure was not measured again. Every port meets its own buffer first, which later repairs are not allowed to
 remove.
 
 Resets
@@ -158,13 +157,8 @@ to an odd count returns the complement of what it was given. Chains 16 and 18 do
 ==========  ==============  ===========  ===============================
 Chains      Clock           Flip-flops   ``scan_out`` against ``scan_in``
 ==========  ==============  ===========  ===============================
-0           ``core_clk``    1,066        same
-1 to 3      ``core_clk``    1,070 each   same
-4           ``core_clk``    1,076        same
-5           ``core_clk``    1,072        same
-6           ``core_clk``    1,084        same
-7           ``core_clk``    1,080        same
-8 to 15     ``core_clk``    1,070 each   same
+0           ``core_clk``    1,068        same
+1 to 15     ``core_clk``    1,072 each   same
 16          ``rclk_a``      665          inverted
 17          ``rclk_a``      666          same
 18          ``rclk_b``      665          inverted
@@ -220,20 +214,20 @@ The block's supply pins, ``VDD`` and ``VSS``, are its M9 straps, 1.6 um wide at 
 block, with M8 straps of the same size under them. The top is expected to continue its own M9 straps over
 them, so that every strap is fed along its whole length.
 
-On the workload run at TT (0.70 V) and 1.1 GHz the block draws 180.5 mW, 258 mA on each rail. The cells draw
-27.3 mW and the macros 153.2 mW, of which 44.0 mW is the specification's 2.5 mW for each symbol bank and 1 mW
+On the workload run at TT (0.70 V) and 1.1 GHz the block draws 180.2 mW, 257 mA on each rail. The cells draw
+27.0 mW and the macros 153.2 mW, of which 44.0 mW is the specification's 2.5 mW for each symbol bank and 1 mW
 for each tag macro, added to the power in their Liberty, which is not that of a real memory. Sign-off reads
-180.0 mW from its own extraction (179.8 mW for release 1.2). At 1.0 GHz release 1.1 drew 167.0 mW by sign-off: the cells' and the macros'
+179.7 mW from its own extraction (180.0 mW for release 1.3). At 1.0 GHz release 1.1 drew 167.0 mW by sign-off: the cells' and the macros'
 Liberty power scale with the clock, and the specification's figure per macro does not.
 
 The static drop figures assume that power with every M9 pin as a source along its whole length, and the kit's
-layer resistances as sign-off sets them (sign-off ``ir`` in signoff-8):
+layer resistances as sign-off sets them (sign-off ``ir`` in signoff-9):
 
 =====  =========  =================  ==================  ===================================================
 Rail   Drop (mV)  Share of 0.70 V    Share of 0.63 V     Place (um, M1)
 =====  =========  =================  ==================  ===================================================
-VDD    10.71      1.53%              1.70%               (145.3, 135.1), ``u_tag_array.g_way[3].u_ram.u_macro``
-VSS    10.57      1.51%              1.68%               (145.3, 141.7), ``u_tag_array.g_way[2].u_ram.u_macro``
+VDD    10.67      1.52%              1.69%               (145.3, 135.1), ``u_tag_array.g_way[3].u_ram.u_macro``
+VSS    10.56      1.51%              1.68%               (145.3, 141.7), ``u_tag_array.g_way[2].u_ram.u_macro``
 =====  =========  =================  ==================  ===================================================
 
 Sign-off judges the drop against the supply of the corner at which the power is computed, so the block meets

@@ -596,7 +596,9 @@ keeps its distance from the core's west and north edges, and the pins follow the
 Release 1.2 closes at 909 ps and synthesizes to 14,312 um2 with the macros. Placed at 909 ps on release 1.1's
 outline, it measured 16,811 um2 (53.5%), which the floorplan now takes. At 53% and 1.25:1 the core is
 198.5 x 158.8 um on whole rows and sites, and the die is 202.6 x 163.1 um (33,033 um2). With the write-data
-entry's second delay cells the placed design covers 16,829 um2, 53.4% of the core (run route-10).
+entry's second delay cells the placed design covers 16,829 um2, 53.4% of the core (run route-10). Laid out on the same
+outline from the sources with the traffic counters and the core reset gates, it covers 16,845 um2, 53.5% of the
+core (run route-11).
 
 Pins and edges
 ~~~~~~~~~~~~~~
