@@ -76,6 +76,8 @@ route-11    1a06c50   final (GDS)       shift      0 (+153)  0         +13.5 FF 
 signoff-9   f728723   sign-off (PASS)   func       0 (+39)   0         +13.4 FF  -         0      12,269
 signoff-9   f728723   sign-off (PASS)   shift      0 (+163)  0         +13.2 FF  -         0      12,269
 bench-6     f4f09d3   bench, mutants    -          -         -         -         -         -      -
+release-5   dc8b28c   release (PASS)    func       0 (+39)   0         +13.4 FF  -         0      12,269
+release-5   dc8b28c   release (PASS)    shift      0 (+163)  0         +13.2 FF  -         0      12,269
 ==========  ========  ================  =========  ========  ========  ========  ========  =====  ============
 
 The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of the trial global route.
@@ -83,5 +85,5 @@ The worst slack is in brackets where WNS is zero. Overflow counts gcell edges of
 Records: synth-1, place-1, bench-1, place-2, route-1, route-2, bench-2, signoff-1, route-3, signoff-2, rate-1,
 route-4, route-5, signoff-3, outline-1, audit-1, bench-3, route-7, signoff-4, bench-4, route-8, signoff-5,
 release-1, area-1, area-2, route-9, signoff-6, release-2, speed-1, rate-2, speed-2, route-10, signoff-7, release-3,
-eco-1, signoff-8, bench-5, release-4, route-11, bench-6, signoff-9 (one file each in this folder). ``signoff.csv``
+eco-1, signoff-8, bench-5, release-4, route-11, bench-6, signoff-9, release-5 (one file each in this folder). ``signoff.csv``
 holds the figures that signoff-9 recorded for ``chiffchaff``.
