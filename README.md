@@ -122,7 +122,8 @@ CI (`.ci/run`) runs `make ci`, which runs two chains side by side: the reference
 bench, and sign-off's lock, design, bench, coverage and mutant checks; and synthesis to detailed placement with
 its timing and congestion checks, the placement check script, equivalence of the placed netlist, and sign-off's
 early check of the placed DEF. The routed steps run in `make signoff`. A clean-checkout trial of `.ci/run` with
-an empty HOME passed in 18.4 minutes at commit 272278a, while the sign-off run signoff-9 shared the machine.
+an empty HOME passed in 17.8 minutes at commit adcef43 with the machine to itself, and in 18.4 minutes at
+272278a while the sign-off run signoff-9 shared it.
 
 Release 1.3's functional ECO (`eco/traffic.mk`, `flow/functional_eco.tcl`, `scripts/eco_cones.py` and the
 files in `eco/traffic/`) is no longer part of the build or CI, since the sources now hold its change. It runs at
